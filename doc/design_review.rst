@@ -1,0 +1,191 @@
+.. ----------------------------------------------------------------
+.. design_review.rst  Findings of the plan reviews
+.. ----------------------------------------------------------------
+
+============================
+Firetail-TRG design review
+============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by readers who had no part in it
+and had only the requirements and the plan. Each finding below gives the
+failing case, its severity, the fix now in the specification and the test
+or run that covers it. The runs are those of the verification plan,
+section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A quiet channel sees 400, 250 and 100 counts below baseline at
+       threshold 50. With the output-stage gate enabled by the registered
+       hit, the first sample was lost and a one-sample pulse vanished at
+       hold 0.
+     - serious
+     - Output-stage gate enabled by the same-cycle compare, OR the
+       registered hold and a nonzero output.
+     - ``directed_front_end``
+   * - R2
+     - Two delayed-stream contexts stayed busy for width plus P cycles, so
+       only one candidate per 16 cycles (L = 32) or per 128 (L = 255) was
+       kept.
+     - serious
+     - Running pre-trigger sums per region and one context that closes at
+       the end mark.
+     - ``sustained_workload``, ``sustained_l255``
+   * - R3
+     - Reading at the write pointer minus L put the window D samples early.
+     - moderate
+     - ``P = L - D`` with ``D = 7``, and the read offset derived from it.
+     - ``directed_front_end`` (samples at ``t_start - P`` and
+       ``t_start - P - 1``)
+   * - R4
+     - A write every 8 cycles on both single-port memories left the scan 7
+       reads in 8 cycles.
+     - moderate
+     - Key halves interleaved by entry parity, two keys read per free
+       cycle.
+     - ``sustained_workload``, ``backpressure``
+   * - R5
+     - Starts every 2 cycles closed candidates faster than the classifier
+       takes them, with no drop path.
+     - serious
+     - One holding register, drop and count when it is full.
+     - ``directed_apb`` (burst, ``SNAP_DROP_BUSY``)
+   * - R6
+     - With Dmin 0 and Dmax 16, writing the candidate at 116 retired the
+       S1 at 92 before the S2 at 108 was scanned, so the output depended on
+       ``rec_ready``.
+     - serious
+     - Retire only against the oldest unscanned S2, drop and count on a
+       full ring.
+     - ``backpressure``
+   * - R7
+     - After 2^32 + 1,000 quiet cycles an old entry aliased to age 1,000.
+     - moderate
+     - Retirement against the reference time, timestamp loadable over APB.
+     - ``time_wrap``
+   * - R8
+     - An APB reset 10 ns after the commit request left the core running on
+       cleared values. A core reset during a snapshot stored a mix of counts
+       and zeros.
+     - serious
+     - Capturing side keeps data only if the other side's level is still
+       high three of its own cycles later.
+     - ``core_reset``, ``apb_reset``, ``both_resets``
+   * - R9
+     - A commit that changed L mid-pulse summed the pulse edge and the
+       pre-window samples, never the pulse body.
+     - moderate
+     - Such a commit ends the pulse without a candidate, counts it and
+       restarts the guard.
+     - ``directed_window``
+   * - R10
+     - An APB write just after reset release was lost while the
+       synchronizer still held the registers in reset.
+     - moderate
+     - ``apb_pready`` low until the synchronized reset releases.
+     - ``apb_reset``, ``directed_apb``
+   * - R11
+     - L = 0 read the address being written, and L below D gave a negative
+       P.
+     - minor
+     - Out-of-range writes complete with ``apb_pslverr`` and change
+       nothing.
+     - ``directed_apb``
+   * - R12
+     - Registers running at idle and a baseline datapath that toggles on
+       every noise sample put idle power at 35 to 50% of full load.
+     - serious
+     - Low-activity baseline datapath, gated hold counters, gates high in
+       the tree, idle ratio measured at first synthesis.
+     - power-ratio script on the synthesized and routed netlists
+   * - R13
+     - Rows B (MX) and C (R0) back to back joined the macros' Metal4 supply
+       pins VDD to VSS.
+     - serious
+     - Rows B and C stand 10 um apart with no cells between them.
+     - floorplan check script, DRC and LVS
+   * - R14
+     - The cell area estimate left 6.8 um2 per non-register cell.
+     - minor
+     - Estimate 0.59 mm2, outline fixed from the measured area.
+     - first synthesis figures in the run records
+   * - R15
+     - At 10 regions a row needs three delay macros, and at 12 the corridor
+       closes.
+     - moderate
+     - The three-row floorplan serves 4 to 8 regions.
+     - placement of the chosen ``REGIONS``
+   * - R16
+     - The baseline loop is 5.3 ns with fast adders and 7.3 ns with slow
+       ones.
+     - moderate
+     - Synthesis keeps parallel-prefix adders in the loop.
+     - placed timing of the baseline loop in the run records
+   * - R17
+     - The region-sum route to the delay macros is 1.9 to 2.1 mm.
+     - minor
+     - Two transport stages, one in each band.
+     - placed timing of the transport paths
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. The specification
+already carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With P = 8 and region sum 100 during the refill, forcing the running
+       sum to zero left it at -800 for good.
+     - serious
+     - Clear the running sums once, add every new sample, take the delay
+       output as zero until P samples are written.
+     - ``directed_window``
+   * - S2
+     - An S2 with 8M per top region and 5M per bottom region saturated 24-bit
+       array sums and lost its GAS class.
+     - serious
+     - Array integrals carried at 26 bits and the total at 27 through the
+       classifier.
+     - ``directed_apb``
+   * - S3
+     - A waiting S2 lost an S1 that the timestamp rule retired, giving a
+       false pair.
+     - serious
+     - No retirement by timestamp while an unscanned S2 waits.
+     - ``time_wrap``
+   * - S4
+     - A run of S1s filled the ring and blocked every candidate for about
+       65,000 cycles.
+     - serious
+     - Reference time from the oldest pending pulse or the current
+       timestamp, not a fixed width margin.
+     - ``time_wrap``
+   * - S5
+     - A short positive excursion froze a channel's baseline for good.
+     - moderate
+     - Pulse length limit ``MAX_WIDTH`` and channel release.
+     - ``directed_front_end``
+   * - S6
+     - A backward timestamp load left old entries that stopped pairing.
+     - moderate
+     - A timestamp load empties the queue and counts what it discards.
+     - ``time_wrap``

@@ -1,0 +1,428 @@
+.. ----------------------------------------------------------------
+.. specification.rst  Firetail-TRG block specification
+.. ----------------------------------------------------------------
+
+================================
+Firetail-TRG block specification
+================================
+
+1 Design
+========
+
+Firetail-TRG is the S1/S2 pulse trigger of a 32-channel digitizer for
+compact dual-phase xenon detectors. It is hardened as one flat IHP SG13G2
+block, top module ``firetail_trg``, clocked at 133 MHz (7.518 ns) by the ADC
+sample clock ``core_clk``. In every cycle it takes one 12-bit sample from each
+of 32 channels, tracks and subtracts each channel's baseline, forms region
+sums, keeps them in a look-back delay line, integrates and classifies pulses,
+queues the candidates in start order and pairs each S2 with the single S1
+that precedes it by the programmed drift window. Pair records leave on a
+64-bit valid/ready port. Configuration and status are reached over APB at
+50 MHz, asynchronous to the core.
+
+Channels 0 to 15 belong to the top PMT array and channels 16 to 31 to the
+bottom array. The block never stalls the sample path: the concentrator
+delivers 384 bits in every cycle with no back-pressure.
+
+The sizing parameter ``REGIONS`` (even, 4 to 12, built value 8) sets the
+number of region sums. Each region sums ``32 / REGIONS`` consecutive
+channels. Regions ``0 .. REGIONS/2 - 1`` form the top array and the rest the
+bottom array. Figures in this document are for ``REGIONS = 8``.
+
+The sizes of the main units follow from the datapath widths.
+
+==========================  ===========  ==========================================
+Quantity                    Value        Derivation
+==========================  ===========  ==========================================
+Sample                      12 bit       ADC word
+Baseline                    20 bit       12.8 fixed point
+Region sum                  16 bit       4 x 4095 = 16,380 fits 14 bit, kept at 16
+Total sum                   17 bit       32 x 4095 = 131,040
+Region integral             24 bit       saturating
+Array integral (top, bot.)  26 bit       4 x (2^24 - 1)
+Total integral              27 bit       top + bottom
+Prompt integral             24 bit       64 x 131,040 = 8,386,560 < 2^24
+Delay macros                REGIONS / 2  two 16-bit regions per 32-bit word
+Queue entries               256          one 256-word macro per record half
+==========================  ===========  ==========================================
+
+2 Sample pipeline
+=================
+
+2.1 Sample numbering and timestamp
+----------------------------------
+
+A sample is the 384-bit word on ``adc_sample`` at one rising edge of
+``core_clk``. Channel ``c`` occupies bits ``12c + 11 .. 12c``.
+
+The timestamp is a 32-bit count of samples that wraps modulo 2^32. The
+sample captured at the third rising edge of ``core_clk`` after
+``core_rst_n`` rises has timestamp 0 (two edges release the reset
+synchronizer, and the next edge captures the first sample). Each later
+sample has the timestamp of the previous one plus 1. A commit with
+``CONTROL.LOAD_TIME`` set loads ``TIME_LOAD`` as the timestamp of the first
+sample that the new configuration applies to (section 5.3). All times
+below are timestamps, and differences of timestamps are taken modulo 2^32.
+
+2.2 Front end
+-------------
+
+Each of the 32 channels has its own front end. For channel ``c`` at sample
+``t`` with input ``x`` (12 bit) and baseline ``b`` (20 bit, 12.8 fixed point):
+
+* ``y = clamp((b >> 8) - x, 0, 4095)`` is the baseline-subtracted amplitude.
+  Pulses are negative-going, so a pulse raises ``y``.
+* ``hit = (y > CHANNEL_THRESHOLD)``.
+* The hold counter ``h`` (4 bit) is loaded with ``HOLD`` on a hit and
+  otherwise counts down to 0. ``active = hit or (h > 0)``, with ``h`` the
+  value before this sample's update.
+* The channel output is ``out = active ? y : 0``. This is zero suppression
+  with a hold of 0 to 15 samples after the last hit.
+* The baseline update is ``b' = b + (((x << 8) - b) >>> K)``, with
+  ``(x << 8) - b`` a 21-bit signed value and ``>>>`` an arithmetic shift
+  (rounding toward minus infinity). The baseline stays within 0 .. 2^20 - 1.
+  The update is skipped (``b' = b``) when ``freeze`` is true.
+* ``freeze = active and not release``.
+
+The first sample after a core reset loads ``b = x << 8`` in place of the
+update, so a channel starts on its baseline.
+
+Pulse length limit. Each channel counts its consecutive samples with
+``active`` true. When the count reaches ``MAX_WIDTH`` the channel enters
+``release``: its baseline updates on every sample, pulse or not. Release
+ends, and the count restarts from 0, at the first sample with ``hit``
+false. This frees a channel whose baseline has settled below a step in the
+input, which would otherwise stay frozen.
+
+The baseline loop is one cycle: ``b`` of sample ``t + 1`` depends on ``b``,
+``x`` and ``hit`` of sample ``t``.
+
+2.3 Region and total sums
+-------------------------
+
+``region[r](t)`` is the sum of ``out`` over the channels of region ``r``.
+``top(t)`` and ``bottom(t)`` are the sums over the regions of each array,
+and ``total(t) = top(t) + bottom(t)``.
+
+2.4 Pipeline depth
+------------------
+
+The compare of ``total(t)`` against the thresholds is registered exactly
+``D = 7`` register stages after the sample port:
+
+=====  ==========================================================
+Stage  Register
+=====  ==========================================================
+1      input register
+2      front-end output (``out``), after baseline subtract and compare
+3      pair sums
+4      region sums
+5      array sums (top, bottom), first region transport stage
+6      total sum, second region transport stage
+7      start and end marks, compare-aligned region sums
+=====  ==========================================================
+
+Firmware uses ``D`` to set the look-back ``L`` (section 3.1).
+
+3 Pulse finding
+===============
+
+3.1 Pulse window
+----------------
+
+The pulse finder watches ``total`` with hysteresis. While no pulse is open,
+a sample with ``total(t) >= START_THRESHOLD`` opens a pulse with
+``t_start = t``, unless the core is disabled or the delay-line guard is
+active (section 3.3). While a pulse is open, the first sample with
+``total(t) < END_THRESHOLD`` closes it with ``t_end = t``. The pulse also
+closes at ``t_end = t_start + MAX_WIDTH`` if it has not closed before, and is
+then flagged LONG. After a LONG close, no pulse opens until a sample with
+``total < END_THRESHOLD`` has been seen.
+
+The width is ``t_end - t_start`` (1 .. 65,535). The pre-trigger is
+``P = L - D``, with the look-back ``L`` in 16 .. 255, so ``P`` is 9 .. 248.
+
+The pulse window is the samples ``[t_start - P, t_end)``. For each region
+``r`` the integral is ``sum(region[r](t))`` over the window, saturating at
+2^24 - 1. The prompt integral is ``sum(total(t))`` over
+``[t_start, min(t_start + N, t_end))``, with ``N`` in 4 .. 64.
+
+A sample can lie in two windows: when ``t_start - P`` of a pulse is before
+``t_end`` of the previous pulse, the overlap counts in both, and the later
+candidate is flagged OVERLAP. The first pulse after a reset, a commit that
+changes ``L`` or a timestamp load has no previous pulse.
+
+3.2 Running sums
+----------------
+
+Each region keeps a running sum of its last ``P`` compare-aligned region
+sums. The delay line stores every compare-aligned sample and returns the one
+``P`` samples old, which the running sum subtracts. At a start mark the
+pulse context takes the running sums as its integrals and adds the aligned
+stream until the end mark. One context serves every ``L`` and closes at the
+end mark, so a pulse can open in the sample after the previous one closes.
+
+3.3 Delay-line guard
+--------------------
+
+After a core reset, and after a commit that changes ``L``, the delay line
+holds stale data. The guard then starts: the running sums are cleared once,
+every new aligned sample is added, and the delay-line output is taken as
+zero until ``P`` new samples have been written. Start marks are ignored
+while the guard is active. When the guard ends each running sum is exactly
+the sum of its last ``P`` samples, whatever the region sums were during the
+refill.
+
+3.4 Configuration changes during a pulse
+----------------------------------------
+
+A commit that changes ``L``, or that clears ``CONTROL.ENABLE``, ends an open
+pulse without a candidate and counts it in ``ABORTED``. A commit that
+changes other fields leaves an open pulse open, and the new values apply
+from the first sample after the commit is applied.
+
+4 Candidates and pairs
+======================
+
+4.1 Classifier
+--------------
+
+A closed pulse is a candidate. It waits in one holding register for the
+classifier, which accepts one candidate every 8 cycles. A candidate that
+closes while the holding register is still full is dropped and counted in
+``DROPPED_BUSY``.
+
+The classifier works on full-width array integrals: ``top`` and ``bottom``
+are the 26-bit sums of the region integrals of each array, and
+``total = top + bottom`` (27 bit).
+
+* S1 when ``prompt * 256 >= R * total``, else S2.
+* GAS when ``(top - bottom) * 256 > A * (top + bottom)``, with a signed
+  difference.
+* The brightest top region is the index of the largest top-region integral,
+  the lowest index on a tie.
+* Flag SATURATED is set when any region integral saturated, or ``top`` or
+  ``bottom`` exceeds 2^24 - 1.
+
+Only the record stores ``top`` and ``bottom`` saturated to 24 bits.
+
+4.2 Candidate record
+--------------------
+
+The 128-bit candidate record is held in the queue as a key half and a
+payload half.
+
+=============  ======  ===================================================
+Bits (key)     Field   Content
+=============  ======  ===================================================
+31:0           START   ``t_start``
+47:32          WIDTH   ``t_end - t_start``
+48             S1      1 for S1, 0 for S2
+49             GAS     gas event
+52:50          FLAGS   bit 0 OVERLAP, bit 1 LONG, bit 2 SATURATED
+55:53          BRIGHT  brightest top region
+63:56          PROMPT  prompt integral bits 7:0
+=============  ======  ===================================================
+
+=============  ======  ===================================================
+Bits (payload) Field   Content
+=============  ======  ===================================================
+23:0           TOP     top integral, saturated to 24 bit
+47:24          BOTTOM  bottom integral, saturated to 24 bit
+63:48          PROMPT  prompt integral bits 23:8
+=============  ======  ===================================================
+
+4.3 Queue
+---------
+
+Candidates are written to a ring of 256 entries in the order in which they
+close, which is start order because one context serves all pulses. Entry
+``e`` keeps its key half in queue memory ``e mod 2`` and its payload half in
+the other one, both at address ``e mod 256``. A write takes one cycle of both
+memories. In every other cycle the pairing engine may read the keys of two
+consecutive entries, or the full record of one entry.
+
+An entry is retired, oldest first, once it is more than ``DRIFT_MAX``
+samples older than the reference time. The reference time is the start of
+the oldest S2 that has not yet been scanned. With no such S2 it is the start
+of the oldest pulse not yet written to the queue (open, holding or in the
+classifier), and with none of those the timestamp of the current
+compare-aligned sample. No entry is retired while an S2 that could still
+match it waits, and no entry lives long enough to alias modulo 2^32.
+
+A candidate that arrives while the ring holds 256 entries is dropped and
+counted in ``DROPPED_FULL``. Retirement runs in the pairing engine's free
+cycles, so it lags the rule by a few cycles. The drop decision is exact
+only for candidates more than 64 cycles away from the moment an entry
+becomes retirable.
+
+A timestamp load empties the queue and discards the open pulse, the
+candidate in the holding register and the candidate in the classifier. Each
+discarded pulse, and each discarded S2 entry that was not yet scanned,
+counts in ``DISCARDED``. A pair record already in the record output is delivered.
+
+4.4 Pairing
+-----------
+
+The pairing engine takes the S2 entries in queue order. For an S2 it counts
+the S1 entries ahead of it in the queue whose drift
+``S2.START - S1.START`` (modulo 2^32) lies in ``[DRIFT_MIN, DRIFT_MAX]``. The
+scan starts at the oldest entry that can still match and stops at the second
+match or at the first entry with a drift below ``DRIFT_MIN``. When exactly
+one S1 matches, the engine reads that S1's full record and emits a pair
+record. Otherwise the S2 produces nothing. An S1 can be paired with several
+S2s. With ``DRIFT_MIN > DRIFT_MAX`` nothing matches.
+
+The engine scans at least one entry per cycle while a candidate is written
+every 8 cycles. Back-pressure on ``rec_ready`` stalls the pairing engine
+only.
+
+4.5 Pair record
+---------------
+
+A pair record is two 64-bit beats, with ``rec_last`` high on the second.
+
+=====  ======  =========  ==========================================================
+Beat   Bits    Field      Content
+=====  ======  =========  ==========================================================
+0      31:0    S2_START   S2 ``START``
+0      49:32   DRIFT      ``S2.START - S1.START``, 18 bit
+0      50      S1_GAS     S1 ``GAS``
+0      51      S2_GAS     S2 ``GAS``
+0      54:52   S1_FLAGS   S1 ``FLAGS``
+0      57:55   S2_FLAGS   S2 ``FLAGS``
+0      60:58   S2_BRIGHT  S2 ``BRIGHT``
+0      63:61   zero
+1      23:0    S1_AREA    S1 ``TOP + BOTTOM`` from its record, saturated to 24 bit
+1      47:24   S2_AREA    S2 ``TOP + BOTTOM`` from its record, saturated to 24 bit
+1      63:48   S2_WIDTH   S2 ``WIDTH``
+=====  ======  =========  ==========================================================
+
+Pair records leave in S2 order.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+===========  ===========  ================  =======================
+Clock        func         shift             Relation
+===========  ===========  ================  =======================
+``core_clk``  7.518 ns     40 ns             sample clock
+``apb_pclk``  20 ns        40 ns             asynchronous to core
+===========  ===========  ================  =======================
+
+5.2 Resets
+----------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer. In mode ``shift`` and whenever
+``test_mode`` is high the raw port is the reset.
+
+==================  ==========  ======================================================
+Reset               Minimum     Effect of this reset alone
+==================  ==========  ======================================================
+``core_rst_n``      4 cycles    clears the core: pipeline, baselines (re-primed),
+                    of          pulse context, classifier, queue, pairing, record
+                    ``core_clk``  output, counters and timestamp. Shadows return to
+                                reset values and the core is disabled. The delay-line
+                                guard starts. The core side of both handshakes
+                                returns to idle.
+``apb_presetn``     4 cycles    clears the configuration registers, CONTROL and the
+                    of          snapshot registers and the APB side of both
+                    ``apb_pclk``  handshakes. The core keeps its shadows and runs on.
+==================  ==========  ======================================================
+
+While a domain is in reset, including the two release cycles of its
+synchronizer, its ports accept no transfer: ``rec_valid`` is low, and
+``apb_pready`` is low. The first APB access may start in the first
+``apb_pclk`` cycle after ``apb_pready`` rises.
+
+5.3 Commit handshake
+--------------------
+
+Configuration lives in the APB domain. Writing 1 to ``COMMIT.GO`` raises
+the request level. The core synchronizes it, captures every configuration
+field into staging registers and checks the request again three core cycles
+later. If it is still high, the staged values are applied to the shadows in
+one cycle and the core raises the acknowledge level. If it has fallen (an
+APB reset cleared it), the staged values are discarded and the core becomes
+disabled until the next applied commit. The APB side lowers the request when
+it sees the acknowledge, and the core lowers the acknowledge when it sees the
+request low. ``COMMIT.BUSY`` reads 1 from the write until the APB side sees
+the acknowledge low.
+
+The configuration registers cannot change while the request is high, so
+the captured values are always one consistent set. A write to a
+configuration register or to ``COMMIT`` while ``COMMIT.BUSY`` is 1 completes
+with ``apb_pslverr`` and changes nothing.
+
+Outcomes when a reset meets a commit:
+
+========================================  =====================================================
+Event                                     Outcome
+========================================  =====================================================
+APB reset before the core captures        request low, nothing captured, no change
+APB reset after capture, before check     staged values discarded, core disabled
+APB reset after the core applied          commit stands; acknowledge falls when the core sees
+                                          the request low
+core reset at any phase                   core disabled; if the request is still high after
+                                          the reset, the commit is captured and applied again
+========================================  =====================================================
+
+A commit is applied between 4 and 8 core cycles after the ``apb_pclk``
+edge that completes the write to ``COMMIT``. Tests keep the events that a
+commit affects further than that from the commit.
+
+5.4 Snapshot handshake
+----------------------
+
+Writing 1 to ``SNAPSHOT.GO`` raises the snapshot request. The core
+synchronizes it, copies the timestamp, the counters and the status into a
+holding register in one cycle and raises the acknowledge. The APB side
+captures the holding register when it sees the acknowledge, and keeps the
+capture only if the acknowledge is still high three ``apb_pclk`` cycles
+later. It then sets ``SNAPSHOT.VALID``. Otherwise it sets ``SNAPSHOT.LOST``
+and the snapshot registers keep their previous contents. The request falls
+after either outcome, and the acknowledge follows. A core reset during a
+snapshot makes the acknowledge fall, so a capture from a core in reset is
+never kept. If the request is still high after the core reset, the core
+answers it again with the cleared counters.
+
+5.5 Modes
+---------
+
+Mode ``func`` holds ``scan_en = 0`` and ``test_mode = 0``. Mode ``shift``
+holds ``scan_en = 1`` and ``test_mode = 1`` with both clocks at 25 MHz.
+Full scan has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0
+to 6 hold core-domain registers and chain 7 the APB-domain registers, so no
+chain crosses clocks, and no chain ends on a synchronizer's first stage.
+
+5.6 Clock gating
+----------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells in a wrapper, with ``scan_en`` as
+test enable. Their enables come from registers, except the enable of each
+channel's output stage, which is the channel's own compare of the same
+cycle ORed with its registered hold and a nonzero output, so that the
+first sample of a pulse is kept. At idle (noise around a steady baseline)
+the output stage and hold counter of every quiet channel, the summer
+pipeline, the delay-line write data while the region sums stay zero, the
+pulse context, the classifier, the queue and pairing engine, the record
+output, the core shadows and the APB configuration registers are gated. The
+input registers, baselines, timestamp, delay pointers and running sums run
+at idle.
+
+6 Throughput and latency
+========================
+
+=====================================  ================================
+Figure                                 Value
+=====================================  ================================
+Samples accepted                       32 per cycle, always
+Candidates                             one per 8 cycles, sustained
+Queue scan                             at least one entry per cycle
+Port to total-sum compare (``D``)      7 cycles
+Baseline update                        1 cycle
+=====================================  ================================
