@@ -51,7 +51,8 @@ A beat moves at a rising edge of ``core_clk`` with ``rec_valid`` and
 ``rec_ready`` both high. While ``rec_valid`` is high and ``rec_ready`` low,
 ``rec_data`` and ``rec_last`` hold. ``rec_valid`` never falls without a
 transfer, except by core reset. ``rec_ready`` may be high or low in any
-cycle and may wait without limit. Beats come from the record layout in the
+cycle and may stay low for up to 2^31 cycles. Beyond that, start times of
+the entries that wait behind the stall can alias modulo 2^32. Beats come from the record layout in the
 Firetail-TRG block specification, section 4.5.
 
 1.2 APB

@@ -24,9 +24,11 @@ Channels 0 to 15 belong to the top PMT array and channels 16 to 31 to the
 bottom array. The block never stalls the sample path: the concentrator
 delivers 384 bits in every cycle with no back-pressure.
 
-The sizing parameter ``REGIONS`` (even, 4 to 12, built value 8) sets the
-number of region sums. Each region sums ``32 / REGIONS`` consecutive
-channels. Regions ``0 .. REGIONS/2 - 1`` form the top array and the rest the
+The sizing parameter ``REGIONS`` (4 or 8, built value 8) sets the number
+of region sums. Each region sums ``32 / REGIONS`` consecutive channels, so
+a region never spans the two arrays. Values of 6, 10 and 12 do not divide
+an array into whole regions, and 10 and 12 would not fit the three macro
+rows of the floorplan. Regions ``0 .. REGIONS/2 - 1`` form the top array and the rest the
 bottom array. Figures in this document are for ``REGIONS = 8``.
 
 The sizes of the main units follow from the datapath widths.
@@ -275,7 +277,11 @@ S2s. With ``DRIFT_MIN > DRIFT_MAX`` nothing matches.
 
 The engine scans at least one entry per cycle while a candidate is written
 every 8 cycles. Back-pressure on ``rec_ready`` stalls the pairing engine
-only.
+only. The record output holds two pair records, one being sent and one
+waiting, and the engine starts the scan of an S2 only when the waiting place
+is free. An S2 counts as scanned once its outcome is decided, which for a
+pair is when its record enters the record output. So under a stall at most
+two pair records are ahead of the oldest unscanned S2.
 
 4.5 Pair record
 ---------------
@@ -348,7 +354,8 @@ field into staging registers and checks the request again three core cycles
 later. If it is still high, the staged values are applied to the shadows in
 one cycle and the core raises the acknowledge level. If it has fallen (an
 APB reset cleared it), the staged values are discarded and the core becomes
-disabled until the next applied commit. The APB side lowers the request when
+disabled until the next applied commit. A discarded commit ends an open
+pulse as clearing ``CONTROL.ENABLE`` does, and counts it in ``ABORTED``. The APB side lowers the request when
 it sees the acknowledge, and the core lowers the acknowledge when it sees the
 request low. ``COMMIT.BUSY`` reads 1 from the write until the APB side sees
 the acknowledge low.

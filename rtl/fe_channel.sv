@@ -1,0 +1,178 @@
+// ----------------------------------------------------------------
+// fe_channel.sv  Front end of one channel
+// ----------------------------------------------------------------
+
+module fe_channel (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [11:0] sample,
+  input  logic        prime,
+  input  logic [3:0]  cfg_k,
+  input  logic [3:0]  cfg_hold,
+  input  logic [11:0] cfg_threshold,
+  input  logic [15:0] cfg_max_width,
+  output logic [11:0] out,
+  output logic        out_nonzero
+);
+
+  logic [11:0] x;
+  logic [19:0] baseline;
+  logic [3:0]  hold_count;
+  logic [15:0] run_count;
+  logic        releasing;
+
+  // ================================================================
+  // Input register
+  // ================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      x <= '0;
+    else
+      x <= sample;
+  end
+
+  // ================================================================
+  // Amplitude and threshold compare
+  // ================================================================
+
+  logic [12:0] amplitude_difference;
+  logic [11:0] amplitude;
+  logic        hit;
+  logic        hold_nonzero;
+  logic        active;
+  logic        freeze;
+
+  assign amplitude_difference = {1'b0, baseline[19:8]} - {1'b0, x};
+  assign amplitude            = amplitude_difference[12] ? 12'd0 : amplitude_difference[11:0];
+  assign hit                  = !amplitude_difference[12] && (amplitude_difference[11:0] > cfg_threshold);
+
+  assign hold_nonzero = (hold_count != 4'd0);
+  assign active       = hit || hold_nonzero;
+  assign freeze       = active && !releasing;
+
+  // ================================================================
+  // Baseline loop
+  // ================================================================
+
+  // floor((X - b) / 2^k) = (X >> k) - (b >> k) - [X mod 2^k < b mod 2^k], so
+  // the update is one three-operand add and the loop holds a single carry
+  // chain. No difference is formed, so noise around a steady baseline, which
+  // flips the sign of X - b, leaves the high bits of every operand still.
+
+  logic [19:0] level;
+  logic [19:0] low_mask;
+  logic        borrow;
+  logic [19:0] level_shifted;
+  logic [19:0] baseline_shifted_inverse;
+  logic [19:0] partial_sum;
+  logic [19:0] partial_carry;
+  logic [19:0] updated;
+  logic [19:0] baseline_next;
+
+  assign level                    = {x, 8'd0};
+  assign low_mask                 = ~(20'hF_FFFF << cfg_k);
+  assign borrow                   = (level & low_mask) < (baseline & low_mask);
+  assign level_shifted            = level >> cfg_k;
+  assign baseline_shifted_inverse = ~(baseline >> cfg_k);
+
+  // carry-save stage, b + (X >> k) + ~(b >> k)
+  assign partial_sum   = baseline ^ level_shifted ^ baseline_shifted_inverse;
+  assign partial_carry = {(baseline[18:0] & level_shifted[18:0])
+                        | (baseline[18:0] & baseline_shifted_inverse[18:0])
+                        | (level_shifted[18:0] & baseline_shifted_inverse[18:0]), 1'b0};
+
+  // carry-propagate stage, the carry in completes ~(b >> k) + 1 - borrow
+  prefix_adder #(.WIDTH(20)) u_update (
+    .a         (partial_sum),
+    .b         (partial_carry),
+    .carry_in  (!borrow),
+    .sum       (updated),
+    .carry_out ()
+  );
+
+  always_comb begin
+    if (prime)
+      baseline_next = level;
+    else if (freeze)
+      baseline_next = baseline;
+    else
+      baseline_next = updated;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      baseline <= '0;
+    else
+      baseline <= baseline_next;
+  end
+
+  // ================================================================
+  // Output stage, hold counter and pulse length limit
+  // ================================================================
+
+  logic [3:0]  hold_next;
+  logic [15:0] run_next;
+  logic        releasing_next;
+  logic [11:0] out_next;
+  logic [16:0] run_incremented;
+  logic        stage_enable;
+  logic        stage_clk;
+
+  always_comb begin
+    if (hit)
+      hold_next = cfg_hold;
+    else if (hold_nonzero)
+      hold_next = hold_count - 4'd1;
+    else
+      hold_next = 4'd0;
+  end
+
+  assign run_incremented = {1'b0, run_count} + 17'd1;
+
+  always_comb begin
+    run_next       = run_count;
+    releasing_next = releasing;
+    if (releasing) begin
+      if (!hit) begin
+        run_next       = 16'd0;
+        releasing_next = 1'b0;
+      end
+    end else if (active) begin
+      run_next       = run_incremented[15:0];
+      releasing_next = (run_incremented >= {1'b0, cfg_max_width});
+    end else begin
+      run_next = 16'd0;
+    end
+  end
+
+  assign out_next = active ? amplitude : 12'd0;
+
+  // The same-cycle compare joins the enable so that the first sample of a
+  // pulse is captured. A nonzero run count keeps the clock until it clears.
+  assign out_nonzero  = (out != 12'd0);
+  assign stage_enable = hit || hold_nonzero || out_nonzero || (run_count != 16'd0);
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out        <= '0;
+      hold_count <= '0;
+      run_count  <= '0;
+      releasing  <= 1'b0;
+    end else begin
+      out        <= out_next;
+      hold_count <= hold_next;
+      run_count  <= run_next;
+      releasing  <= releasing_next;
+    end
+  end
+
+endmodule

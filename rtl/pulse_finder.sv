@@ -1,0 +1,233 @@
+// ----------------------------------------------------------------
+// pulse_finder.sv  Running sums, pulse context and holding register
+// ----------------------------------------------------------------
+
+module pulse_finder #(
+  parameter int REGIONS = 8
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic [REGIONS-1:0][15:0] aligned_region,
+  input  logic [16:0]              aligned_total,
+  input  logic                     start_mark,
+  input  logic                     end_mark,
+  input  logic [REGIONS-1:0][15:0] delayed_region,
+  input  logic                     guard,
+  input  logic                     lookback_change,
+  input  logic [31:0]              aligned_time,
+  input  logic                     cfg_enable,
+  input  logic [7:0]               cfg_lookback,
+  input  logic [6:0]               cfg_prompt,
+  input  logic [15:0]              cfg_max_width,
+  input  logic                     time_load,
+  input  logic                     holding_take,
+  output logic                     holding_full,
+  output logic [31:0]              holding_start,
+  output logic [15:0]              holding_width,
+  output logic [REGIONS-1:0][23:0] holding_integral,
+  output logic [23:0]              holding_prompt,
+  output logic [2:0]               holding_flags,
+  output logic                     pulse_open,
+  output logic [31:0]              pulse_start,
+  output logic                     event_aborted,
+  output logic                     event_drop_busy,
+  output logic                     discard_open,
+  output logic                     discard_holding
+);
+
+  // ================================================================
+  // Running sums of the last P samples
+  // ================================================================
+
+  logic [REGIONS-1:0][23:0] running_sum;
+
+  for (genvar r = 0; r < REGIONS; r++) begin : g_running
+    logic [23:0] sum;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        sum <= '0;
+      else if (lookback_change)
+        sum <= '0;
+      else
+        sum <= sum + 24'(aligned_region[r]) - 24'(delayed_region[r]);
+    end
+
+    assign running_sum[r] = sum;
+  end
+
+  // ================================================================
+  // Pulse control
+  // ================================================================
+
+  logic [15:0] width_count;
+  logic        waiting_low;
+  logic        previous_valid;
+  logic [7:0]  since_end;
+  logic [7:0]  pretrigger;
+  logic        start_allowed;
+  logic        opening;
+  logic        abort_request;
+  logic        aborting;
+  logic        continuing;
+  logic        closing;
+  logic        closing_long;
+  logic        accumulating;
+  logic        accepting;
+
+  assign pretrigger = cfg_lookback - 8'd7;
+
+  assign start_allowed = cfg_enable && !guard && !lookback_change && !time_load && !waiting_low;
+  assign opening       = !pulse_open && start_mark && start_allowed;
+
+  // A change of L or a cleared enable aborts the open pulse, also in a
+  // commit that loads the timestamp. Otherwise a timestamp load discards it.
+  assign abort_request = lookback_change || !cfg_enable;
+  assign aborting      = pulse_open && abort_request;
+  assign discard_open  = pulse_open && time_load && !abort_request;
+  assign continuing    = pulse_open && !time_load && !abort_request;
+
+  // The end mark has priority over the length limit in the same sample.
+  assign closing      = continuing && (end_mark || (width_count >= cfg_max_width));
+  assign closing_long = closing && !end_mark;
+  assign accumulating = continuing && !closing;
+
+  assign accepting       = closing && (!holding_full || holding_take);
+  assign event_drop_busy = closing && holding_full && !holding_take;
+  assign event_aborted   = aborting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_open     <= 1'b0;
+      waiting_low    <= 1'b0;
+      previous_valid <= 1'b0;
+      since_end      <= '0;
+    end else begin
+      if (opening)
+        pulse_open <= 1'b1;
+      else if (discard_open || aborting || closing)
+        pulse_open <= 1'b0;
+
+      // no new pulse after a long one until the total falls below the end threshold
+      if (closing_long)
+        waiting_low <= 1'b1;
+      else if (!pulse_open && end_mark)
+        waiting_low <= 1'b0;
+
+      if (lookback_change || time_load)
+        previous_valid <= 1'b0;
+      else if (closing)
+        previous_valid <= 1'b1;
+
+      if (closing)
+        since_end <= 8'd1;
+      else if (since_end != 8'd255)
+        since_end <= since_end + 8'd1;
+    end
+  end
+
+  // ================================================================
+  // Pulse context
+  // ================================================================
+
+  logic                     context_clk;
+  logic [REGIONS-1:0][23:0] integral;
+  logic [REGIONS-1:0]       integral_overflow;
+  logic [23:0]              prompt;
+  logic                     overlap;
+  logic                     saturated;
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (pulse_open || start_mark),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_start <= '0;
+      width_count <= '0;
+      prompt      <= '0;
+      overlap     <= 1'b0;
+      saturated   <= 1'b0;
+    end else if (opening) begin
+      pulse_start <= aligned_time;
+      width_count <= 16'd1;
+      prompt      <= 24'(aligned_total);
+      overlap     <= previous_valid && (since_end < pretrigger);
+      saturated   <= 1'b0;
+    end else if (accumulating) begin
+      width_count <= width_count + 16'd1;
+      if (width_count < 16'(cfg_prompt))
+        prompt <= prompt + 24'(aligned_total);
+      if (|integral_overflow)
+        saturated <= 1'b1;
+    end
+  end
+
+  // Region integrals, saturating at 2^24 - 1. The running sum plus one
+  // sample stays below 2^24, so the start needs no saturation.
+  for (genvar r = 0; r < REGIONS; r++) begin : g_integral
+    logic [24:0] extended;
+    logic [23:0] value;
+
+    assign extended             = {1'b0, value} + 25'(aligned_region[r]);
+    assign integral_overflow[r] = extended[24];
+
+    always_ff @(posedge context_clk or negedge rst_n) begin
+      if (!rst_n)
+        value <= '0;
+      else if (opening)
+        value <= running_sum[r] + 24'(aligned_region[r]);
+      else if (accumulating)
+        value <= extended[24] ? 24'hFF_FFFF : extended[23:0];
+    end
+
+    assign integral[r] = value;
+  end
+
+  // ================================================================
+  // Holding register
+  // ================================================================
+
+  logic holding_clk;
+
+  clock_gate u_holding_gate (
+    .clk         (clk),
+    .enable      (pulse_open),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding_start    <= '0;
+      holding_width    <= '0;
+      holding_integral <= '0;
+      holding_prompt   <= '0;
+      holding_flags    <= '0;
+    end else if (accepting) begin
+      holding_start    <= pulse_start;
+      holding_width    <= width_count;
+      holding_integral <= integral;
+      holding_prompt   <= prompt;
+      holding_flags    <= {saturated, closing_long, overlap};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      holding_full <= 1'b0;
+    else if (time_load)
+      holding_full <= 1'b0;
+    else if (accepting)
+      holding_full <= 1'b1;
+    else if (holding_take)
+      holding_full <= 1'b0;
+  end
+
+  assign discard_holding = holding_full && time_load;
+
+endmodule
