@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------
+# test_model.py  Hand-computed checks of the reference model
+# ----------------------------------------------------------------
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import firetail_model as model
+from firetail_model import Candidate, Config, FrontEnd, Op
+
+
+def candidate(regions, prompt, start=0, width=1, overlap=False, long=False):
+    return Candidate(start_line=0, end_line=width, start=start, width=width,
+                     regions=tuple(min(r, model.INTEGRAL_MAX) for r in regions),
+                     region_saturated=any(r > model.INTEGRAL_MAX for r in regions),
+                     prompt=prompt, overlap=overlap, long=long)
+
+
+def run_front_end(config, rows):
+    front_end = FrontEnd()
+    outputs = []
+    baselines = []
+    for row in rows:
+        outputs.append(front_end.step(row, config)[0])
+        baselines.append(front_end.baseline[0])
+    return outputs, baselines
+
+
+def channel_rows(values, rest=2000):
+    return [[value] + [rest] * 31 for value in values]
+
+# ----------------------------------------------------------------
+# Front end
+# ----------------------------------------------------------------
+
+
+class FrontEndTest(unittest.TestCase):
+    def test_baseline_update(self):
+        # (2000 << 8) - 524288 = -12288, >>> 4 = -768
+        self.assertEqual(model.baseline_update(524288, 2000, 4), 523520)
+
+    def test_baseline_update_rounds_toward_minus_infinity(self):
+        # (100 << 8) - 25601 = -1, and -1 >>> 2 is -1, not 0
+        self.assertEqual(model.baseline_update(25601, 100, 2), 25600)
+
+    def test_baseline_update_small_positive_step_is_lost(self):
+        self.assertEqual(model.baseline_update(25597, 100, 2), 25597)
+
+    def test_amplitude_is_clamped(self):
+        self.assertEqual(model.amplitude(524288, 2000), 48)
+        self.assertEqual(model.amplitude(524288, 2100), 0)
+        self.assertEqual(model.amplitude(4095 * 256 + 255, 0), 4095)
+
+    def test_first_sample_primes_the_baseline(self):
+        outputs, baselines = run_front_end(Config(k=4, channel_threshold=40), channel_rows([1234]))
+        self.assertEqual(outputs, [0])
+        self.assertEqual(baselines, [1234 << 8])
+
+    def test_hold_and_freeze(self):
+        # hit at 1900 (y 100) loads the hold with 2; y 10 and 5 stay in the
+        # output and the baseline stays frozen; the third sample after the
+        # hit is inactive and updates: (1995 << 8) - 512000 = -1280, >>> 4 = -80
+        config = Config(k=4, hold=2, channel_threshold=40, max_width=16)
+        outputs, baselines = run_front_end(config, channel_rows([2000, 1900, 1990, 1995, 1995]))
+        self.assertEqual(outputs, [0, 100, 10, 5, 0])
+        self.assertEqual(baselines, [512000, 512000, 512000, 512000, 511920])
+
+    def test_pulse_length_limit_releases_the_baseline(self):
+        # 16 active samples stay frozen, the 17th updates:
+        # (1900 << 8) - 512000 = -25600, >>> 4 = -1600; then y = 1993 - 1900
+        config = Config(k=4, hold=0, channel_threshold=40, max_width=16)
+        outputs, baselines = run_front_end(config, channel_rows([2000] + [1900] * 18))
+        self.assertEqual(baselines[16], 512000)
+        self.assertEqual(baselines[17], 510400)
+        self.assertEqual(outputs[17], 100)
+        self.assertEqual(outputs[18], 93)
+
+# ----------------------------------------------------------------
+# Pulse window
+# ----------------------------------------------------------------
+
+
+def window_case():
+    # Channel 0 goes 400 and 250 below 2000 at lines 250 and 251. Region 1
+    # has 80 at line 241 (t_start - P with L = 16) and region 2 has 80 at
+    # line 240. Region 5 has 55 at line 252, which closes the pulse.
+    rows = [[2000] * 32 for _ in range(320)]
+    rows[250][0] = 1600
+    rows[251][0] = 1750
+    rows[241][5] = 1920
+    rows[240][9] = 1920
+    rows[252][20] = 1945
+    config = Config(enable=True, k=4, hold=0, channel_threshold=50, start_threshold=200,
+                    end_threshold=60, lookback=16, prompt_length=4, ratio=128, asymmetry=0,
+                    drift_min=0, drift_max=100, max_width=256)
+    ops = [Op(0, model.OP_CORE_RESET, 4), Op(0, model.OP_APB_RESET, 4)]
+    cycle = 24
+    for address, value in config.registers().items():
+        ops.append(Op(cycle, model.OP_WRITE, address, value))
+        cycle += 10
+    ops.append(Op(cycle, model.OP_WRITE, model.COMMIT, 1))
+    return model.evaluate(rows, ops)
+
+
+class WindowTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.result = window_case()
+
+    def test_one_candidate(self):
+        self.assertEqual(len(self.result.core.candidates), 1)
+
+    def test_window_edges(self):
+        pulse = self.result.core.candidates[0]
+        self.assertEqual(pulse.start_line, 250)
+        self.assertEqual(pulse.width, 2)
+        self.assertEqual(pulse.regions, (650, 80, 0, 0, 0, 0, 0, 0))
+        self.assertEqual(pulse.prompt, 650)
+
+    def test_timestamp_counts_from_third_edge_after_reset(self):
+        self.assertEqual(self.result.core.candidates[0].start, 250 - 7)
+
+    def test_classified_s1(self):
+        pulse = self.result.core.candidates[0]
+        self.assertTrue(pulse.s1)
+        self.assertTrue(pulse.gas)
+        self.assertEqual(pulse.bright, 0)
+
+# ----------------------------------------------------------------
+# Classifier and records
+# ----------------------------------------------------------------
+
+
+class ClassifierTest(unittest.TestCase):
+    def test_wide_sums_make_a_gas_s2(self):
+        pulse = candidate((8_000_000,) * 4 + (5_000_000,) * 4, prompt=208_000)
+        pulse.classify(ratio=100, asymmetry=40)
+        self.assertFalse(pulse.s1)
+        self.assertTrue(pulse.gas)
+        self.assertTrue(pulse.saturated)
+        self.assertEqual((pulse.top, pulse.bottom), (0xFFFFFF, 0xFFFFFF))
+
+    def test_s1_compare_includes_equality(self):
+        pulse = candidate((1000, 0, 0, 0, 0, 0, 0, 0), prompt=500)
+        pulse.classify(ratio=128, asymmetry=0)
+        self.assertTrue(pulse.s1)
+        pulse.classify(ratio=129, asymmetry=0)
+        self.assertFalse(pulse.s1)
+
+    def test_gas_compare_is_strict(self):
+        # (750 - 250) * 256 = 128000 = 128 * 1000
+        pulse = candidate((750, 0, 0, 0, 250, 0, 0, 0), prompt=0)
+        pulse.classify(ratio=0, asymmetry=128)
+        self.assertFalse(pulse.gas)
+        pulse.classify(ratio=0, asymmetry=127)
+        self.assertTrue(pulse.gas)
+
+    def test_brightest_takes_lowest_index_on_tie(self):
+        pulse = candidate((5, 9, 9, 1, 50, 0, 0, 0), prompt=0)
+        pulse.classify(ratio=0, asymmetry=0)
+        self.assertEqual(pulse.bright, 1)
+
+    def test_pair_record_layout(self):
+        # drift 5 - 0xFFFFFFF0 = 21 across the wrap; S1 GAS and OVERLAP,
+        # S2 LONG and SATURATED, bright 3; S2 area saturates at 24 bits
+        first = candidate((0,) * 8, prompt=0, start=0xFFFFFFF0, overlap=True)
+        first.gas, first.top, first.bottom = True, 1000, 500
+        second = candidate((0,) * 8, prompt=0, start=5, width=64, long=True)
+        second.saturated, second.bright, second.top, second.bottom = True, 3, 0xFFFFFF, 10
+        self.assertEqual(model.pair_record(first, second), (0x0F14001500000005, 0x0040FFFFFF0005DC))
+
+
+class HarnessTest(unittest.TestCase):
+    def test_wrong_expectation_is_caught(self):
+        with self.assertRaises(AssertionError):
+            self.assertEqual(model.amplitude(524288, 2000), 49)
+
+
+if __name__ == "__main__":
+    unittest.main()
