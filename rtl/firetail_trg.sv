@@ -73,6 +73,15 @@ module firetail_trg #(
     .rst_n      (apb_rst_sync_n)
   );
 
+  // Clock gates open while their domain is in reset, so that every gated
+  // register is clocked into its reset state even when the reset was
+  // already low at power-up and no asserting edge reached it.
+  logic core_gate_open;
+  logic apb_gate_open;
+
+  assign core_gate_open = scan_en || !core_rst_sync_n;
+  assign apb_gate_open  = scan_en || !apb_rst_sync_n;
+
   // ================================================================
   // APB domain
   // ================================================================
@@ -87,7 +96,7 @@ module firetail_trg #(
   apb_bank #(.SNAPSHOT_WIDTH(SNAPSHOT_WIDTH)) u_apb_bank (
     .clk                  (apb_pclk),
     .rst_n                (apb_rst_sync_n),
-    .scan_en              (scan_en),
+    .scan_en              (apb_gate_open),
     .paddr                (apb_paddr),
     .psel                 (apb_psel),
     .penable              (apb_penable),
@@ -117,7 +126,7 @@ module firetail_trg #(
   ) u_commit_core (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
-    .scan_en     (scan_en),
+    .scan_en     (core_gate_open),
     .request     (commit_request),
     .config_word (config_word),
     .acknowledge (commit_acknowledge),
@@ -168,7 +177,7 @@ module firetail_trg #(
   sample_path #(.REGIONS(REGIONS)) u_sample_path (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
-    .scan_en               (scan_en),
+    .scan_en               (core_gate_open),
     .adc_sample            (adc_sample),
     .cfg_enable            (cfg_enable),
     .cfg_k                 (cfg_k),
@@ -222,7 +231,7 @@ module firetail_trg #(
   candidate_queue u_candidate_queue (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
-    .scan_en         (scan_en),
+    .scan_en         (core_gate_open),
     .cand_valid      (cand_valid),
     .cand_key        (cand_key),
     .cand_payload    (cand_payload),
@@ -245,7 +254,7 @@ module firetail_trg #(
   pairing_engine u_pairing_engine (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
-    .scan_en       (scan_en),
+    .scan_en       (core_gate_open),
     .cfg_drift_min (cfg_drift_min),
     .cfg_drift_max (cfg_drift_max),
     .time_load     (time_load),
@@ -277,7 +286,7 @@ module firetail_trg #(
   record_output u_record_output (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
-    .scan_en    (scan_en),
+    .scan_en    (core_gate_open),
     .pair_valid (pair_valid),
     .pair_data  (pair_data),
     .pair_ready (pair_ready),
@@ -327,7 +336,7 @@ module firetail_trg #(
   snapshot_core #(.WIDTH(SNAPSHOT_WIDTH)) u_snapshot_core (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
-    .scan_en     (scan_en),
+    .scan_en     (core_gate_open),
     .request     (snapshot_request),
     .status_word (status_word),
     .acknowledge (snapshot_acknowledge),
