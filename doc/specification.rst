@@ -278,10 +278,11 @@ S2s. With ``DRIFT_MIN > DRIFT_MAX`` nothing matches.
 The engine scans at least one entry per cycle while a candidate is written
 every 8 cycles. Back-pressure on ``rec_ready`` stalls the pairing engine
 only. The record output holds two pair records, one being sent and one
-waiting, and the engine starts the scan of an S2 only when the waiting place
-is free. An S2 counts as scanned once its outcome is decided, which for a
-pair is when its record enters the record output. So under a stall at most
-two pair records are ahead of the oldest unscanned S2.
+waiting. An S2 without a pair is scanned once its outcome is decided. An S2
+with a pair counts as scanned only when its record enters the waiting place,
+and no later S2 is decided before that. So under a stall at most two pair
+records are ahead of the oldest unscanned S2, and S2s without a pair behind
+them wait too.
 
 4.5 Pair record
 ---------------

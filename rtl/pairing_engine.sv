@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// pairing_engine.sv  S1/S2 pairing scan and queue retirement
+// pairing_engine.sv  S1/S2 pairing window and queue retirement
 // ----------------------------------------------------------------
 
 module pairing_engine (
@@ -32,81 +32,118 @@ module pairing_engine (
   output logic [8:0]   unscanned
 );
 
-  localparam logic [1:0] KIND_WALK  = 2'd0;
-  localparam logic [1:0] KIND_SCAN  = 2'd1;
-  localparam logic [1:0] KIND_FETCH = 2'd2;
-  localparam logic [1:0] KIND_HEAD  = 2'd3;
+  localparam logic [2:0] KIND_WALK  = 3'd0;
+  localparam logic [2:0] KIND_HEAD  = 3'd1;
+  localparam logic [2:0] KIND_FETCH = 3'd2;
+  localparam logic [2:0] KIND_HIGH  = 3'd3;
+  localparam logic [2:0] KIND_LOW   = 3'd4;
 
-  localparam logic [1:0] PHASE_WAIT  = 2'd0;
-  localparam logic [1:0] PHASE_SCAN  = 2'd1;
-  localparam logic [1:0] PHASE_FETCH = 2'd2;
-
-  localparam int KEY_S1 = 48;
+  localparam int         KEY_S1      = 48;
+  localparam logic [3:0] SWEEP_AHEAD = 4'd8;
 
   // ================================================================
   // State
   // ================================================================
 
-  // cur is the oldest S2 not yet scanned, next the S2 after it. cursor
-  // is the oldest entry not yet classified, walk the next one to read.
+  // The S2 under way is cur, the one after it next. A decided pair
+  // waits in pend for its S1 record. cursor is the oldest entry not
+  // yet classified, walk_entry the next one to read.
+  logic         pend_valid;
+  logic [55:0]  pend_key;
+  logic [23:0]  pend_area;
+  logic [7:0]   pend_s1_entry;
+  logic         fetch_issued;
   logic         cur_valid;
-  logic [1:0]   cur_phase;
   logic [7:0]   cur_entry;
-  logic [63:0]  cur_key;
-  logic [63:0]  cur_payload;
+  logic [55:0]  cur_key;
+  logic [47:0]  cur_payload;
   logic         next_valid;
   logic [7:0]   next_entry;
-  logic [63:0]  next_key;
-  logic [63:0]  next_payload;
+  logic [55:0]  next_key;
+  logic [47:0]  next_payload;
   logic [7:0]   cursor;
   logic [7:0]   walk_entry;
-  logic [7:0]   scan_entry;
-  logic [8:0]   scan_remaining;
-  logic         match_found;
-  logic [7:0]   match_entry;
-  logic         fetch_issued;
+
+  // The drift window of cur is the entries from low up to high. Both
+  // pointers only move forward, because each S2 starts no earlier
+  // than the one before it, so every entry enters and leaves the
+  // window once. window_s1 counts the S1s inside and last_s1 is the
+  // newest S1 that entered, which is the only one when the count is 1.
+  logic [7:0]   low;
+  logic [7:0]   high;
+  logic [8:0]   window_s1;
+  logic [7:0]   last_s1;
+  logic         low_stop;
+  logic         high_stop;
+  logic [3:0]   low_issued;
+  logic [3:0]   high_issued;
+  logic         prefer_low;
+  logic [31:0]  low_bound;
+  logic [31:0]  high_bound;
+  logic [17:0]  drift_min_used;
+  logic [17:0]  drift_max_used;
+
   logic [31:0]  head_start;
+  logic         head_s1;
   logic         head_known;
   logic [31:0]  second_start;
+  logic         second_s1;
   logic         second_known;
   logic         head_read_busy;
+
   logic [2:0]   tag_valid;
-  logic [1:0]   tag_kind  [3];
+  logic [2:0]   tag_kind  [3];
   logic [7:0]   tag_entry [3];
+
+  logic         flag_valid;
+  logic         flag_low;
+  logic [7:0]   flag_entry;
+  logic [1:0]   flag_below;
+  logic [1:0]   flag_above;
+  logic [1:0]   flag_s1;
 
   // ================================================================
   // Read requests
   // ================================================================
 
-  logic want_fetch;
-  logic want_head;
-  logic want_scan;
-  logic want_walk;
-  logic [1:0] request_kind;
+  logic [7:0] low_span;
+  logic [7:0] high_span;
+  logic       want_fetch;
+  logic       want_head;
+  logic       want_high;
+  logic       want_low;
+  logic       want_walk;
+  logic [2:0] request_kind;
 
-  assign want_fetch = cur_valid && (cur_phase == PHASE_FETCH) && !fetch_issued;
+  assign low_span  = high - low;
+  assign high_span = cur_entry - high;
+
+  assign want_fetch = pend_valid && !fetch_issued && pair_ready;
   assign want_head  = (count != 9'd0) && !head_known && !head_read_busy;
-  assign want_scan  = cur_valid && (cur_phase == PHASE_SCAN) && (scan_remaining != 9'd0);
+  assign want_high  = cur_valid && !high_stop && ({4'd0, high_issued} < high_span) && (high_issued < SWEEP_AHEAD);
+  assign want_low   = cur_valid && !low_stop && ({4'd0, low_issued} < low_span) && (low_issued < SWEEP_AHEAD);
   assign want_walk  = (walk_entry != tail) && !(cur_valid && next_valid);
 
   always_comb begin
     read_request = 1'b1;
     read_full    = 1'b0;
-    read_entry   = scan_entry;
-    request_kind = KIND_SCAN;
+    read_entry   = walk_entry;
+    request_kind = KIND_WALK;
     if (want_fetch) begin
       read_full    = 1'b1;
-      read_entry   = match_entry;
+      read_entry   = pend_s1_entry;
       request_kind = KIND_FETCH;
     end else if (want_head) begin
       read_entry   = head;
       request_kind = KIND_HEAD;
-    end else if (want_scan) begin
-      read_entry   = scan_entry;
-      request_kind = KIND_SCAN;
+    end else if (want_high && !(want_low && prefer_low)) begin
+      read_entry   = high + {4'd0, high_issued};
+      request_kind = KIND_HIGH;
+    end else if (want_low) begin
+      read_entry   = low + {4'd0, low_issued};
+      request_kind = KIND_LOW;
     end else if (want_walk) begin
       read_full    = 1'b1;
-      read_entry   = walk_entry;
       request_kind = KIND_WALK;
     end else begin
       read_request = 1'b0;
@@ -123,12 +160,14 @@ module pairing_engine (
   // reference does not show yet, so nothing retires in that cycle.
   logic        reference_known;
   logic [31:0] reference_time;
-  logic [31:0] head_age;
+  logic        head_in_sweep;
 
   always_comb begin
     reference_known = 1'b1;
     reference_time  = aligned_time;
-    if (cur_valid)
+    if (pend_valid)
+      reference_time = pend_key[31:0];
+    else if (cur_valid)
       reference_time = cur_key[31:0];
     else if (cursor != tail)
       reference_known = 1'b0;
@@ -136,147 +175,176 @@ module pairing_engine (
       reference_time = pending_start;
   end
 
-  assign head_age = reference_time - head_start;
-  assign retire   = (count != 9'd0) && head_known && reference_known && !cand_valid && !time_load
-                    && (head_age > {14'd0, cfg_drift_max});
+  // The limit, reference minus DRIFT_MAX minus 1, is registered to keep
+  // the subtraction out of the retire path. The reference only moves
+  // back when a candidate is written or the window changes, so the
+  // limit of those cycles is not used.
+  logic [31:0] retire_limit;
+  logic        limit_known;
+  logic [31:0] limit_distance;
+
+  // While an S2 is under way the low sweep reads from low onwards, so
+  // the head stops there until the sweep has passed it. Without an S2
+  // the window pointers are dragged along instead.
+  assign head_in_sweep  = cur_valid && (head == low);
+  assign limit_distance = retire_limit - head_start;
+  assign retire         = (count != 9'd0) && head_known && limit_known && !cand_valid && !time_load
+                          && !head_in_sweep && !limit_distance[31];
 
   // ================================================================
   // Read data
   // ================================================================
 
   logic        consume_walk;
-  logic        consume_scan;
   logic        consume_fetch;
   logic        consume_head;
+  logic        consume_sweep;
   logic [7:0]  first_entry;
-  logic [7:0]  second_entry;
 
   assign consume_walk  = tag_valid[2] && (tag_kind[2] == KIND_WALK);
-  assign consume_scan  = tag_valid[2] && (tag_kind[2] == KIND_SCAN);
   assign consume_fetch = tag_valid[2] && (tag_kind[2] == KIND_FETCH);
   assign consume_head  = tag_valid[2] && (tag_kind[2] == KIND_HEAD);
+  assign consume_sweep = tag_valid[2] && ((tag_kind[2] == KIND_HIGH) || (tag_kind[2] == KIND_LOW));
   assign first_entry   = tag_entry[2];
-  assign second_entry  = tag_entry[2] + 8'd1;
 
-  // scan of two keys
-  logic [31:0] drift_first;
-  logic [31:0] drift_second;
-  logic        below_first;
-  logic        below_second;
-  logic        above_first;
-  logic        above_second;
-  logic        stop_first;
-  logic        stop_second;
-  logic        match_first;
-  logic        match_second;
+  // Window compares against the bounds of cur. With starts ahead of
+  // an S2 less than 2^31 older, the sign of each difference gives
+  // drift < DRIFT_MIN and drift > DRIFT_MAX.
+  logic [31:0] below_difference [2];
+  logic [31:0] above_difference [2];
+  logic [1:0]  below;
+  logic [1:0]  above;
 
-  assign drift_first  = cur_key[31:0] - read_first[31:0];
-  assign drift_second = cur_key[31:0] - read_second[31:0];
-  assign below_first  = drift_first < {14'd0, cfg_drift_min};
-  assign below_second = drift_second < {14'd0, cfg_drift_min};
-  assign above_first  = drift_first > {14'd0, cfg_drift_max};
-  assign above_second = drift_second > {14'd0, cfg_drift_max};
-  assign stop_first   = (first_entry == cur_entry) || below_first;
-  assign stop_second  = (second_entry == cur_entry) || below_second;
-  assign match_first  = !stop_first && !above_first && read_first[KEY_S1];
-  assign match_second = !stop_second && !above_second && read_second[KEY_S1];
-
-  logic       scan_done;
-  logic       scan_single;
-  logic       scan_found;
-  logic [7:0] scan_match_entry;
-
-  always_comb begin
-    scan_done        = 1'b0;
-    scan_single      = 1'b0;
-    scan_found       = match_found;
-    scan_match_entry = match_entry;
-    if (stop_first) begin
-      scan_done   = 1'b1;
-      scan_single = match_found;
-    end else if (match_first && match_found) begin
-      scan_done = 1'b1;
-    end else begin
-      if (match_first) begin
-        scan_found       = 1'b1;
-        scan_match_entry = first_entry;
-      end
-      if (stop_second) begin
-        scan_done   = 1'b1;
-        scan_single = scan_found;
-      end else if (match_second && scan_found) begin
-        scan_done = 1'b1;
-      end else if (match_second) begin
-        scan_found       = 1'b1;
-        scan_match_entry = second_entry;
-      end
-    end
-  end
+  assign below_difference[0] = high_bound - read_first[31:0];
+  assign below_difference[1] = high_bound - read_second[31:0];
+  assign above_difference[0] = read_first[31:0] - low_bound;
+  assign above_difference[1] = read_second[31:0] - low_bound;
+  assign below[0]            = below_difference[0][31];
+  assign below[1]            = below_difference[1][31];
+  assign above[0]            = above_difference[0][31];
+  assign above[1]            = above_difference[1][31];
 
   // pair record
   logic [24:0] s1_area_sum;
-  logic [24:0] s2_area_sum;
   logic [23:0] s1_area;
-  logic [23:0] s2_area;
   logic [17:0] pair_drift;
 
   assign s1_area_sum = {1'b0, read_second[23:0]} + {1'b0, read_second[47:24]};
-  assign s2_area_sum = {1'b0, cur_payload[23:0]} + {1'b0, cur_payload[47:24]};
   assign s1_area     = s1_area_sum[24] ? 24'hFF_FFFF : s1_area_sum[23:0];
-  assign s2_area     = s2_area_sum[24] ? 24'hFF_FFFF : s2_area_sum[23:0];
-  assign pair_drift  = cur_key[17:0] - read_first[17:0];
+  assign pair_drift  = pend_key[17:0] - read_first[17:0];
 
-  assign pair_valid        = consume_fetch && !time_load;
-  assign pair_data[31:0]   = cur_key[31:0];
-  assign pair_data[49:32]  = pair_drift;
-  assign pair_data[50]     = read_first[49];
-  assign pair_data[51]     = cur_key[49];
-  assign pair_data[54:52]  = read_first[52:50];
-  assign pair_data[57:55]  = cur_key[52:50];
-  assign pair_data[60:58]  = cur_key[55:53];
-  assign pair_data[63:61]  = 3'd0;
-  assign pair_data[87:64]  = s1_area;
-  assign pair_data[111:88] = s2_area;
-  assign pair_data[127:112] = cur_key[47:32];
+  assign pair_valid         = consume_fetch && !time_load;
+  assign pair_data[31:0]    = pend_key[31:0];
+  assign pair_data[49:32]   = pair_drift;
+  assign pair_data[50]      = read_first[49];
+  assign pair_data[51]      = pend_key[49];
+  assign pair_data[54:52]   = read_first[52:50];
+  assign pair_data[57:55]   = pend_key[52:50];
+  assign pair_data[60:58]   = pend_key[55:53];
+  assign pair_data[63:61]   = 3'd0;
+  assign pair_data[87:64]   = s1_area;
+  assign pair_data[111:88]  = pend_area;
+  assign pair_data[127:112] = pend_key[47:32];
+
+  // ================================================================
+  // Window sweeps
+  // ================================================================
+
+  // The high sweep takes entries into the window until the first one
+  // with a drift below DRIFT_MIN, or up to cur. An entry that is
+  // already too old while the window is empty is passed by both
+  // pointers at once. The low sweep drops entries with a drift above
+  // DRIFT_MAX. Each result covers two entries.
+  logic [7:0] flag_second;
+  logic [7:0] flag_third;
+  logic       high_pass   [2];
+  logic       high_skip   [2];
+  logic       high_join   [2];
+  logic       low_pass    [2];
+  logic       low_leave   [2];
+  logic       high_update;
+  logic       low_update;
+  logic       high_halt;
+  logic       low_halt;
+
+  assign flag_second = flag_entry + 8'd1;
+  assign flag_third  = flag_entry + 8'd2;
+  assign high_update = flag_valid && !flag_low;
+  assign low_update  = flag_valid && flag_low;
+
+  assign high_pass[0] = (flag_entry != cur_entry) && (!flag_below[0] || flag_above[0]);
+  assign high_pass[1] = high_pass[0] && (flag_second != cur_entry) && (!flag_below[1] || flag_above[1]);
+  assign high_skip[0] = high_pass[0] && (low == high) && flag_above[0];
+  assign high_skip[1] = high_pass[1] && high_skip[0] && flag_above[1];
+  assign high_join[0] = high_pass[0] && !high_skip[0] && flag_s1[0];
+  assign high_join[1] = high_pass[1] && !high_skip[1] && flag_s1[1];
+  assign high_halt    = !high_pass[1];
+
+  assign low_pass[0]  = (flag_entry != high) && flag_above[0];
+  assign low_pass[1]  = low_pass[0] && (flag_second != high) && flag_above[1];
+  assign low_leave[0] = low_pass[0] && flag_s1[0];
+  assign low_leave[1] = low_pass[1] && flag_s1[1];
+  assign low_halt     = !low_pass[1];
 
   // ================================================================
   // Next state
   // ================================================================
 
+  logic         pend_valid_next;
+  logic [55:0]  pend_key_next;
+  logic [23:0]  pend_area_next;
+  logic [7:0]   pend_s1_entry_next;
+  logic         fetch_issued_next;
   logic         cur_valid_next;
-  logic [1:0]   cur_phase_next;
   logic [7:0]   cur_entry_next;
-  logic [63:0]  cur_key_next;
-  logic [63:0]  cur_payload_next;
+  logic [55:0]  cur_key_next;
+  logic [47:0]  cur_payload_next;
   logic         next_valid_next;
   logic [7:0]   next_entry_next;
-  logic [63:0]  next_key_next;
-  logic [63:0]  next_payload_next;
+  logic [55:0]  next_key_next;
+  logic [47:0]  next_payload_next;
   logic [7:0]   cursor_next;
   logic [7:0]   walk_entry_next;
-  logic [7:0]   scan_entry_next;
-  logic [8:0]   scan_remaining_next;
-  logic         match_found_next;
-  logic [7:0]   match_entry_next;
-  logic         fetch_issued_next;
+  logic [7:0]   low_next;
+  logic [7:0]   high_next;
+  logic [8:0]   window_s1_next;
+  logic [7:0]   last_s1_next;
+  logic         low_stop_next;
+  logic         high_stop_next;
+  logic [3:0]   low_issued_next;
+  logic [3:0]   high_issued_next;
+  logic         prefer_low_next;
   logic [31:0]  head_start_next;
+  logic         head_s1_next;
   logic         head_known_next;
   logic [31:0]  second_start_next;
+  logic         second_s1_next;
   logic         second_known_next;
   logic         head_read_busy_next;
-  logic [2:0]   tag_valid_next;
   logic [8:0]   unscanned_next;
-  logic         release_cur;
+  logic         window_reset;
+  logic         decide;
+  logic         decide_pair;
   logic         flush_walk;
-  logic         flush_scan;
+  logic         flush_high;
+  logic         flush_low;
   logic         found_s2;
-  logic [8:0]   head_distance;
+  logic [7:0]   head_after;
+  logic [24:0]  cur_area_sum;
+  logic [23:0]  cur_area;
 
-  assign head_distance = {1'b0, cur_entry_next - head} + 9'd1;
+  assign window_reset = (cfg_drift_min != drift_min_used) || (cfg_drift_max != drift_max_used);
+  assign head_after   = head + {7'd0, retire};
+  assign cur_area_sum = {1'b0, cur_payload[23:0]} + {1'b0, cur_payload[47:24]};
+  assign cur_area     = cur_area_sum[24] ? 24'hFF_FFFF : cur_area_sum[23:0];
 
   always_comb begin
+    pend_valid_next     = pend_valid;
+    pend_key_next       = pend_key;
+    pend_area_next      = pend_area;
+    pend_s1_entry_next  = pend_s1_entry;
+    fetch_issued_next   = fetch_issued;
     cur_valid_next      = cur_valid;
-    cur_phase_next      = cur_phase;
     cur_entry_next      = cur_entry;
     cur_key_next        = cur_key;
     cur_payload_next    = cur_payload;
@@ -286,20 +354,28 @@ module pairing_engine (
     next_payload_next   = next_payload;
     cursor_next         = cursor;
     walk_entry_next     = walk_entry;
-    scan_entry_next     = scan_entry;
-    scan_remaining_next = scan_remaining;
-    match_found_next    = match_found;
-    match_entry_next    = match_entry;
-    fetch_issued_next   = fetch_issued;
+    low_next            = low;
+    high_next           = high;
+    window_s1_next      = window_s1;
+    last_s1_next        = last_s1;
+    low_stop_next       = low_stop;
+    high_stop_next      = high_stop;
+    low_issued_next     = low_issued;
+    high_issued_next    = high_issued;
+    prefer_low_next     = prefer_low;
     head_start_next     = head_start;
+    head_s1_next        = head_s1;
     head_known_next     = head_known;
     second_start_next   = second_start;
+    second_s1_next      = second_s1;
     second_known_next   = second_known;
     head_read_busy_next = head_read_busy;
     unscanned_next      = unscanned;
-    release_cur         = 1'b0;
+    decide              = 1'b0;
+    decide_pair         = 1'b0;
     flush_walk          = 1'b0;
-    flush_scan          = 1'b0;
+    flush_high          = 1'b0;
+    flush_low           = 1'b0;
     found_s2            = 1'b0;
 
     // issue
@@ -307,12 +383,97 @@ module pairing_engine (
       case (request_kind)
         KIND_FETCH: fetch_issued_next   = 1'b1;
         KIND_HEAD:  head_read_busy_next = 1'b1;
-        KIND_SCAN: begin
-          scan_entry_next     = scan_entry + 8'd2;
-          scan_remaining_next = (scan_remaining > 9'd2) ? scan_remaining - 9'd2 : 9'd0;
+        KIND_HIGH: begin
+          high_issued_next = high_issued + 4'd2;
+          prefer_low_next  = 1'b1;
+        end
+        KIND_LOW: begin
+          low_issued_next = low_issued + 4'd2;
+          prefer_low_next = 1'b0;
         end
         default:    walk_entry_next     = walk_entry + 8'd1;
       endcase
+    end
+
+    // high sweep result
+    if (high_update) begin
+      high_issued_next = high_issued_next - 4'd2;
+      if (high_pass[1])
+        high_next = flag_third;
+      else if (high_pass[0])
+        high_next = flag_second;
+      if (high_skip[1])
+        low_next = flag_third;
+      else if (high_skip[0])
+        low_next = flag_second;
+      if (high_skip[0])
+        low_stop_next = 1'b0;
+      window_s1_next = window_s1 + {8'd0, high_join[0]} + {8'd0, high_join[1]};
+      if (high_join[1])
+        last_s1_next = flag_second;
+      else if (high_join[0])
+        last_s1_next = flag_entry;
+      if (high_halt) begin
+        flush_high     = 1'b1;
+        high_stop_next = (high_next != cur_entry);
+      end
+    end
+
+    // low sweep result
+    if (low_update) begin
+      low_issued_next = low_issued_next - 4'd2;
+      if (low_pass[1])
+        low_next = flag_third;
+      else if (low_pass[0])
+        low_next = flag_second;
+      window_s1_next = window_s1 - {8'd0, low_leave[0]} - {8'd0, low_leave[1]};
+      if (low_halt) begin
+        flush_low     = 1'b1;
+        low_stop_next = (low_next != high);
+      end
+    end
+
+    if (flush_high)
+      high_issued_next = 4'd0;
+    if (flush_low)
+      low_issued_next = 4'd0;
+
+    // Decision, once both sweeps have settled. An S2 is decided only
+    // while no earlier pair waits, so S2s count as scanned in queue
+    // order. A pair then waits in pend for the output's free place.
+    if (cur_valid && ((high_next == cur_entry) || high_stop_next) && ((low_next == high_next) || low_stop_next)
+        && !pend_valid && !window_reset) begin
+      decide      = 1'b1;
+      decide_pair = (window_s1_next == 9'd1);
+    end
+
+    if (decide) begin
+      flush_high       = 1'b1;
+      flush_low        = 1'b1;
+      high_stop_next   = 1'b0;
+      low_stop_next    = 1'b0;
+      high_issued_next = 4'd0;
+      low_issued_next  = 4'd0;
+      if (decide_pair) begin
+        pend_valid_next    = 1'b1;
+        pend_key_next      = cur_key;
+        pend_area_next     = cur_area;
+        pend_s1_entry_next = last_s1_next;
+        fetch_issued_next  = 1'b0;
+      end else begin
+        unscanned_next = unscanned_next - 9'd1;
+      end
+      cur_valid_next   = next_valid;
+      cur_entry_next   = next_entry;
+      cur_key_next     = next_key;
+      cur_payload_next = next_payload;
+      next_valid_next  = 1'b0;
+    end
+
+    // pair record enters the record output
+    if (consume_fetch) begin
+      pend_valid_next = 1'b0;
+      unscanned_next  = unscanned_next - 9'd1;
     end
 
     // classification
@@ -325,47 +486,17 @@ module pairing_engine (
       end
     end
 
-    // scan result
-    if (consume_scan) begin
-      match_found_next = scan_found;
-      match_entry_next = scan_match_entry;
-      if (scan_done) begin
-        flush_scan          = 1'b1;
-        scan_remaining_next = 9'd0;
-        if (scan_single) begin
-          cur_phase_next    = PHASE_FETCH;
-          fetch_issued_next = 1'b0;
-        end else begin
-          release_cur = 1'b1;
-        end
-      end
-    end
-
-    if (consume_fetch)
-      release_cur = 1'b1;
-
-    if (release_cur) begin
-      unscanned_next  = unscanned_next - 9'd1;
-      cur_valid_next  = next_valid;
-      cur_phase_next  = PHASE_WAIT;
-      cur_entry_next  = next_entry;
-      cur_key_next    = next_key;
-      cur_payload_next = next_payload;
-      next_valid_next = 1'b0;
-    end
-
     if (found_s2) begin
       if (!cur_valid_next) begin
         cur_valid_next   = 1'b1;
-        cur_phase_next   = PHASE_WAIT;
         cur_entry_next   = first_entry;
-        cur_key_next     = read_first;
-        cur_payload_next = read_second;
+        cur_key_next     = read_first[55:0];
+        cur_payload_next = read_second[47:0];
       end else begin
         next_valid_next   = 1'b1;
         next_entry_next   = first_entry;
-        next_key_next     = read_first;
-        next_payload_next = read_second;
+        next_key_next     = read_first[55:0];
+        next_payload_next = read_second[47:0];
       end
     end
 
@@ -373,6 +504,7 @@ module pairing_engine (
     // fills the slot that the new entry takes.
     if (retire) begin
       head_start_next   = second_start;
+      head_s1_next      = second_s1;
       head_known_next   = second_known;
       second_known_next = 1'b0;
     end
@@ -381,9 +513,11 @@ module pairing_engine (
       head_read_busy_next = 1'b0;
       if ((first_entry == head) && !retire) begin
         head_start_next = read_first[31:0];
+        head_s1_next    = read_first[KEY_S1];
         head_known_next = 1'b1;
         if ((count > 9'd1) && !second_known) begin
           second_start_next = read_second[31:0];
+          second_s1_next    = read_second[KEY_S1];
           second_known_next = 1'b1;
         end
       end
@@ -392,11 +526,22 @@ module pairing_engine (
     if (write_accept) begin
       if (count == {8'd0, retire}) begin
         head_start_next = cand_key[31:0];
+        head_s1_next    = cand_key[KEY_S1];
         head_known_next = 1'b1;
       end else if (count == {8'd0, retire} + 9'd1) begin
         second_start_next = cand_key[31:0];
+        second_s1_next    = cand_key[KEY_S1];
         second_known_next = 1'b1;
       end
+    end
+
+    // window pointers follow a retired head
+    if (retire && (head == low)) begin
+      low_next = head_after;
+      if (low == high)
+        high_next = head_after;
+      else if (head_s1)
+        window_s1_next = window_s1_next - 9'd1;
     end
 
     // Direct classification of a candidate written while every older
@@ -410,42 +555,50 @@ module pairing_engine (
           walk_entry_next = tail + 8'd1;
         end else if (!cur_valid_next) begin
           cur_valid_next   = 1'b1;
-          cur_phase_next   = PHASE_WAIT;
           cur_entry_next   = tail;
-          cur_key_next     = cand_key;
-          cur_payload_next = cand_payload;
+          cur_key_next     = cand_key[55:0];
+          cur_payload_next = cand_payload[47:0];
           cursor_next      = tail + 8'd1;
           walk_entry_next  = tail + 8'd1;
         end else if (!next_valid_next) begin
           next_valid_next   = 1'b1;
           next_entry_next   = tail;
-          next_key_next     = cand_key;
-          next_payload_next = cand_payload;
+          next_key_next     = cand_key[55:0];
+          next_payload_next = cand_payload[47:0];
           cursor_next       = tail + 8'd1;
           walk_entry_next   = tail + 8'd1;
         end
       end
     end
 
-    // Scan start, once the record output can take a pair record. The
-    // scan begins at the head, and entries that are too old for this S2
-    // are skipped while the retirement catches up with them.
-    if (cur_valid_next && (cur_phase_next == PHASE_WAIT) && pair_ready && !pair_valid) begin
-      cur_phase_next      = PHASE_SCAN;
-      scan_entry_next     = head;
-      scan_remaining_next = head_distance;
-      match_found_next    = 1'b0;
+    // A new drift window empties the window, and the sweeps of cur
+    // start again from the head.
+    if (window_reset) begin
+      flush_high       = 1'b1;
+      flush_low        = 1'b1;
+      low_next         = head_after;
+      high_next        = head_after;
+      window_s1_next   = 9'd0;
+      low_stop_next    = 1'b0;
+      high_stop_next   = 1'b0;
+      low_issued_next  = 4'd0;
+      high_issued_next = 4'd0;
     end
 
     // timestamp load empties the queue
     if (time_load) begin
+      pend_valid_next     = 1'b0;
       cur_valid_next      = 1'b0;
-      cur_phase_next      = PHASE_WAIT;
       next_valid_next     = 1'b0;
       cursor_next         = tail;
       walk_entry_next     = tail;
-      scan_remaining_next = 9'd0;
-      match_found_next    = 1'b0;
+      low_next            = tail;
+      high_next           = tail;
+      window_s1_next      = 9'd0;
+      low_stop_next       = 1'b0;
+      high_stop_next      = 1'b0;
+      low_issued_next     = 4'd0;
+      high_issued_next    = 4'd0;
       head_known_next     = 1'b0;
       second_known_next   = 1'b0;
       head_read_busy_next = 1'b0;
@@ -453,23 +606,37 @@ module pairing_engine (
     end
   end
 
-  // Reads in flight behind a finished walk or scan are dropped.
+  // Reads in flight behind a finished walk or sweep are dropped.
+  logic [2:0] tag_valid_next;
+  logic       flag_valid_next;
+
   always_comb begin
     tag_valid_next[0] = read_grant;
     tag_valid_next[1] = tag_valid[0];
     tag_valid_next[2] = tag_valid[1];
     if (flush_walk && (request_kind == KIND_WALK))
       tag_valid_next[0] = 1'b0;
-    if (flush_scan && (request_kind == KIND_SCAN))
+    if (flush_high && (request_kind == KIND_HIGH))
+      tag_valid_next[0] = 1'b0;
+    if (flush_low && (request_kind == KIND_LOW))
       tag_valid_next[0] = 1'b0;
     for (int s = 0; s < 2; s++) begin
       if (flush_walk && (tag_kind[s] == KIND_WALK))
         tag_valid_next[s + 1] = 1'b0;
-      if (flush_scan && (tag_kind[s] == KIND_SCAN))
+      if (flush_high && (tag_kind[s] == KIND_HIGH))
+        tag_valid_next[s + 1] = 1'b0;
+      if (flush_low && (tag_kind[s] == KIND_LOW))
         tag_valid_next[s + 1] = 1'b0;
     end
-    if (time_load)
-      tag_valid_next = 3'd0;
+    flag_valid_next = consume_sweep;
+    if (flush_high && (tag_kind[2] == KIND_HIGH))
+      flag_valid_next = 1'b0;
+    if (flush_low && (tag_kind[2] == KIND_LOW))
+      flag_valid_next = 1'b0;
+    if (time_load) begin
+      tag_valid_next  = 3'd0;
+      flag_valid_next = 1'b0;
+    end
   end
 
   // ================================================================
@@ -482,8 +649,8 @@ module pairing_engine (
   logic awake_next;
   logic engine_clk;
 
-  assign awake_next = (count != 9'd0) || write_accept || pending_valid || cur_valid_next
-                      || (tag_valid_next != 3'd0) || head_read_busy_next;
+  assign awake_next = (count != 9'd0) || write_accept || pending_valid || cur_valid_next || pend_valid_next
+                      || (tag_valid_next != 3'd0) || flag_valid_next || head_read_busy_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -501,8 +668,12 @@ module pairing_engine (
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pend_valid     <= 1'b0;
+      pend_key       <= '0;
+      pend_area      <= '0;
+      pend_s1_entry  <= '0;
+      fetch_issued   <= 1'b0;
       cur_valid      <= 1'b0;
-      cur_phase      <= PHASE_WAIT;
       cur_entry      <= '0;
       cur_key        <= '0;
       cur_payload    <= '0;
@@ -512,14 +683,26 @@ module pairing_engine (
       next_payload   <= '0;
       cursor         <= '0;
       walk_entry     <= '0;
-      scan_entry     <= '0;
-      scan_remaining <= '0;
-      match_found    <= 1'b0;
-      match_entry    <= '0;
-      fetch_issued   <= 1'b0;
+      low            <= '0;
+      high           <= '0;
+      window_s1      <= '0;
+      last_s1        <= '0;
+      low_stop       <= 1'b0;
+      high_stop      <= 1'b0;
+      low_issued     <= '0;
+      high_issued    <= '0;
+      prefer_low     <= 1'b0;
+      low_bound      <= '0;
+      high_bound     <= '0;
+      retire_limit   <= '0;
+      limit_known    <= 1'b0;
+      drift_min_used <= '0;
+      drift_max_used <= '0;
       head_start     <= '0;
+      head_s1        <= 1'b0;
       head_known     <= 1'b0;
       second_start   <= '0;
+      second_s1      <= 1'b0;
       second_known   <= 1'b0;
       head_read_busy <= 1'b0;
       unscanned      <= '0;
@@ -530,9 +713,19 @@ module pairing_engine (
       tag_entry[0]   <= '0;
       tag_entry[1]   <= '0;
       tag_entry[2]   <= '0;
+      flag_valid     <= 1'b0;
+      flag_low       <= 1'b0;
+      flag_entry     <= '0;
+      flag_below     <= '0;
+      flag_above     <= '0;
+      flag_s1        <= '0;
     end else begin
+      pend_valid     <= pend_valid_next;
+      pend_key       <= pend_key_next;
+      pend_area      <= pend_area_next;
+      pend_s1_entry  <= pend_s1_entry_next;
+      fetch_issued   <= fetch_issued_next;
       cur_valid      <= cur_valid_next;
-      cur_phase      <= cur_phase_next;
       cur_entry      <= cur_entry_next;
       cur_key        <= cur_key_next;
       cur_payload    <= cur_payload_next;
@@ -542,14 +735,26 @@ module pairing_engine (
       next_payload   <= next_payload_next;
       cursor         <= cursor_next;
       walk_entry     <= walk_entry_next;
-      scan_entry     <= scan_entry_next;
-      scan_remaining <= scan_remaining_next;
-      match_found    <= match_found_next;
-      match_entry    <= match_entry_next;
-      fetch_issued   <= fetch_issued_next;
+      low            <= low_next;
+      high           <= high_next;
+      window_s1      <= window_s1_next;
+      last_s1        <= last_s1_next;
+      low_stop       <= low_stop_next;
+      high_stop      <= high_stop_next;
+      low_issued     <= low_issued_next;
+      high_issued    <= high_issued_next;
+      prefer_low     <= prefer_low_next;
+      low_bound      <= cur_key[31:0] - {14'd0, cfg_drift_max};
+      high_bound     <= cur_key[31:0] - {14'd0, cfg_drift_min};
+      retire_limit   <= reference_time + ~{14'd0, cfg_drift_max};
+      limit_known    <= reference_known && !cand_valid && !time_load && !window_reset;
+      drift_min_used <= cfg_drift_min;
+      drift_max_used <= cfg_drift_max;
       head_start     <= head_start_next;
+      head_s1        <= head_s1_next;
       head_known     <= head_known_next;
       second_start   <= second_start_next;
+      second_s1      <= second_s1_next;
       second_known   <= second_known_next;
       head_read_busy <= head_read_busy_next;
       unscanned      <= unscanned_next;
@@ -560,6 +765,12 @@ module pairing_engine (
       tag_entry[0]   <= read_entry;
       tag_entry[1]   <= tag_entry[0];
       tag_entry[2]   <= tag_entry[1];
+      flag_valid     <= flag_valid_next;
+      flag_low       <= (tag_kind[2] == KIND_LOW);
+      flag_entry     <= tag_entry[2];
+      flag_below     <= below;
+      flag_above     <= above;
+      flag_s1        <= {read_second[KEY_S1], read_first[KEY_S1]};
     end
   end
 
