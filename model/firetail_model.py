@@ -344,18 +344,25 @@ class Timing:
     retire_lag: int = 4
     retire_rate: int = 1
     pairs_at_push: bool = False
+    catch_up_interval: int = 0
 
 
 NOMINAL = Timing()
 
 # The hardware may sit anywhere between these corners. A case is accepted
 # only if every record and every checked register bit agrees across them.
+# The specification leaves the engine's catch-up speed open, so two corners
+# decide at most one S2 per 12 or per 7 cycles from the start of a stall
+# until its backlog has cleared.
 TIMING_CORNERS = (
     NOMINAL,
     Timing(commit_offset=-10, close_latency=7, hold_latency=0, classifier_latency=4, scan_rate=2.0,
            output_records=3, early_scan_mark=True, retire_lag=0, retire_rate=2, pairs_at_push=True),
     Timing(commit_offset=8, close_latency=9, hold_latency=1, classifier_latency=12, scan_rate=0.5,
            output_records=1, early_scan_mark=False, retire_lag=64, retire_rate=1),
+    Timing(commit_offset=8, close_latency=9, hold_latency=1, classifier_latency=12, scan_rate=0.5,
+           output_records=1, early_scan_mark=False, retire_lag=64, retire_rate=1, catch_up_interval=12),
+    Timing(catch_up_interval=7),
 )
 
 SNAPSHOT_MARGIN = 64
@@ -704,6 +711,8 @@ class Core:
         self.queue = deque()
         self.unscanned = deque()
         self.engine = None
+        self.catch_up = False
+        self.decided = None
         self.output = deque()
         self.reference = {}
         self.last_time = 0
@@ -970,6 +979,10 @@ class Core:
             head.fate = "retired"
 
     def engine_step(self, cycle, free):
+        if not self.ready[cycle]:
+            self.catch_up = True
+        elif not self.unscanned and self.engine is None:
+            self.catch_up = False
         if self.engine is None:
             if not self.unscanned:
                 return
@@ -978,8 +991,9 @@ class Core:
         if engine["stage"] == "scan":
             if free:
                 engine["work"] -= self.timing.scan_rate
-            if engine["work"] > 0:
+            if engine["work"] > 0 or self.held_back(cycle):
                 return
+            self.decided = cycle
             matches = engine["matches"]
             if len(matches) != 1:
                 self.mark_scanned(engine["target"])
@@ -995,6 +1009,13 @@ class Core:
                 self.count("pairs")
             self.mark_scanned(engine["target"])
             self.engine = None
+            self.decided = cycle
+
+    def held_back(self, cycle):
+        interval = self.timing.catch_up_interval
+        if not self.catch_up or interval == 0 or self.decided is None:
+            return False
+        return cycle < self.decided + interval
 
     def start_scan(self, target):
         config = self.shadow

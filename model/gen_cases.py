@@ -572,6 +572,10 @@ def record_for(result, line):
     return None
 
 
+STALL_LENGTH    = 3000
+CATCH_UP_CYCLES = 16
+
+
 def backpressure():
     case = Case("backpressure", 9000, seed=808)
     reset_all(case)
@@ -587,16 +591,23 @@ def backpressure():
     # Fewer than 256 candidates arrive during the stall, so the ring never
     # fills and no drop depends on which S2 the stall blocks.
     stall_start = 280
-    case.stall(stall_start, 3000)
+    release = stall_start + STALL_LENGTH
+    case.stall(stall_start, STALL_LENGTH)
     line = 300
     quartets = []
-    while line < 3550:
+    waiting = 0
+    while line < release - 300:
         kinds = ["S1"] + [case.rng.choice(["S1", "S2", "S2"]) for _ in range(10)]
         kinds += ["S1", "S1", "S2", "S1"]
         quartets.append(line + 4 + 8 * 13)
+        waiting += kinds.count("S2")
         train(case, line + 4, kinds)
         line += 4 + 8 * len(kinds) + 90
-    after_stall = line
+
+    # The specification leaves open how fast the engine clears the backlog
+    # after a stall, so the train ends before the release and the drift
+    # window changes only after 16 cycles per waiting S2 and a margin.
+    quiet_end = max(line, release) + CATCH_UP_CYCLES * waiting + 200
 
     # Full ring: DRIFT_MAX 48, an S1 then six S2s that each pair with it, and
     # a train of S1s behind them while rec_ready is low. Whichever of the six
@@ -604,7 +615,7 @@ def backpressure():
     # ring fills at the same write and the drops are exact. No candidate
     # arrives within 64 cycles of the release.
     wide = replace(config, drift_max=48)
-    apply, _ = case.commit(case.configure(after_stall + 300, wide, (DRIFT_MAX,)))
+    apply, _ = case.commit(case.configure(quiet_end, wide, (DRIFT_MAX,)))
     cluster = apply + 300
     fill_end = train(case, cluster, ["S1"] + ["S2"] * 6 + ["S1"] * 320)
     release = fill_end + 200

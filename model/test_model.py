@@ -173,6 +173,39 @@ class ClassifierTest(unittest.TestCase):
         self.assertEqual(model.pair_record(first, second), (0x0F14001500000005, 0x0040FFFFFF0005DC))
 
 
+# ----------------------------------------------------------------
+# Pairing engine
+# ----------------------------------------------------------------
+
+
+def decision_cycles(interval):
+    # Five S2s 8 samples apart with no S1 ahead, rec_ready low in cycles 1
+    # to 10. S2 k scans k entries and itself, one per free cycle.
+    rows = [[2000] * 32 for _ in range(64)]
+    core = model.Core(rows, model.ApbSide([]).run(), model.Timing(catch_up_interval=interval), set())
+    core.ready[1:11] = [False] * 10
+    for start in range(0, 40, 8):
+        entry = candidate((0,) * 8, prompt=0, start=start)
+        core.queue.append(entry)
+        core.unscanned.append(entry)
+    decided = []
+    for cycle in range(64):
+        waiting = len(core.unscanned)
+        core.engine_step(cycle, True)
+        if len(core.unscanned) < waiting:
+            decided.append(cycle)
+    return decided
+
+
+class EngineTest(unittest.TestCase):
+    def test_backlog_at_full_speed(self):
+        self.assertEqual(decision_cycles(0), [0, 2, 5, 9, 14])
+
+    def test_slow_catch_up_after_a_stall(self):
+        self.assertEqual(decision_cycles(12), [0, 12, 24, 36, 48])
+        self.assertEqual(decision_cycles(7), [0, 7, 14, 21, 28])
+
+
 class HarnessTest(unittest.TestCase):
     def test_wrong_expectation_is_caught(self):
         with self.assertRaises(AssertionError):
