@@ -53,6 +53,16 @@ set_input_delay  {*}$core_port_clock -min 0.0 [get_ports rec_ready]
 set_output_delay {*}$core_port_clock -max 3.0 [get_ports {rec_data[*] rec_valid rec_last}]
 set_output_delay {*}$core_port_clock -min 0.0 [get_ports {rec_data[*] rec_valid rec_last}]
 
+# scan chains 0 to 6, at the share of the period that shift gives them (16 of 40 ns)
+set scan_budget [expr {0.4 * [get_property [get_clocks core_clk] period]}]
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$core_port_clock -max $scan_budget $core_scan_inputs
+set_input_delay  {*}$core_port_clock -min 0.0          $core_scan_inputs
+set_output_delay {*}$core_port_clock -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_port_clock -min 0.0          $core_scan_outputs
+
 # ================================================================
 # apb_pclk interfaces
 # ================================================================
@@ -66,6 +76,14 @@ set_input_delay  {*}$apb_port_clock -max 11.0 $apb_inputs
 set_input_delay  {*}$apb_port_clock -min 0.0  $apb_inputs
 set_output_delay {*}$apb_port_clock -max 11.0 $apb_outputs
 set_output_delay {*}$apb_port_clock -min 0.0  $apb_outputs
+
+# scan chain 7, at the same share of the APB period
+set scan_budget [expr {0.4 * [get_property [get_clocks apb_pclk] period]}]
+
+set_input_delay  {*}$apb_port_clock -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay  {*}$apb_port_clock -min 0.0          [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_port_clock -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_port_clock -min 0.0          [get_ports {scan_out[7]}]
 
 # ================================================================
 # Resets
@@ -94,6 +112,6 @@ set_false_path -hold -from [get_ports apb_presetn]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
-# Same reason as above, status and acknowledge towards the APB side.
+# Status and acknowledge towards the APB side, bounded the same way.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]

@@ -43,3 +43,45 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [power]
 workload = "test=sustained_workload"
 mode     = "func"
+
+# ----------------------------------------------------------------
+# Port budgets in the other mode
+# ----------------------------------------------------------------
+
+# The specification budgets the functional ports in func and the scan
+# ports in shift. Paths through them exist in both modes, so each gets
+# the same budget in the other mode (scan ports 40% of the core period,
+# the share they have in shift).
+
+[[timing.port]]
+name     = "adc_*"
+modes    = ["shift"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name      = "rec_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------
+# Scan inserted at layout
+# ----------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"

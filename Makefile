@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------
+# Makefile  Build targets for firetail_trg
+# ----------------------------------------------------------------
+
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+WORK      := build/flow
+RESULTS   := $(WORK)/results/ihp-sg13g2/firetail_trg/base
+LOGS      := $(WORK)/logs/ihp-sg13g2/firetail_trg/base
+
+design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"] or []))')
+
+VERILOG_FILES        ?= $(call design_field,files)
+VERILOG_INCLUDE_DIRS ?= $(call design_field,inc)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         FLOW_HOME=$(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(CURDIR)/$(WORK) \
+         VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
+         VERILOG_INCLUDE_DIRS="$(abspath $(VERILOG_INCLUDE_DIRS))"
+
+.PHONY: synth floorplan place clean-flow place-gate check-floorplan check-floorplan-fault place-timing ci-place
+
+# ================================================================
+# Implementation
+# ================================================================
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
+
+# ================================================================
+# Checks
+# ================================================================
+
+run_check = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
+
+place-gate:
+	$(call run_check,flow/place_gate.tcl,place_gate)
+
+check-floorplan:
+	$(call run_check,scripts/check_floorplan.tcl,check_floorplan,CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb)
+
+# A deliberately broken copy of the placed database must fail the check
+check-floorplan-fault:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_fault.tcl RUN_LOG_NAME_STEM=floorplan_fault
+	! $(call run_check,scripts/check_floorplan.tcl,check_floorplan_fault,CHECK_ODB=$(CURDIR)/$(WORK)/floorplan_fault.odb)
+	grep -q '^FAIL  macro_.*delay.2.' $(LOGS)/check_floorplan_fault.log
+	grep -q '^FAIL  row_gap_b_c' $(LOGS)/check_floorplan_fault.log
+	grep -q '^FAIL  south_order' $(LOGS)/check_floorplan_fault.log
+	grep -q '^FAIL  no_topmetal2' $(LOGS)/check_floorplan_fault.log
+
+# ================================================================
+# Reports
+# ================================================================
+
+place-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_func TIMING_MODE=func
+
+# ================================================================
+# Continuous integration
+# ================================================================
+
+# From a clean build through placement: the flow's gate, sign-off's early
+# checks on the placed database, then the floorplan and scan check
+ci-place: clean-flow
+	$(MAKE) place
+	$(MAKE) place-gate
+	signoff run signoff/firetail_trg.toml -j 8 --out $(WORK)/signoff_early --early $(RESULTS)/3_place.odb
+	$(MAKE) check-floorplan

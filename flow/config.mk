@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------
+# config.mk  Flow settings for firetail_trg
+# ----------------------------------------------------------------
+
+export FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# ================================================================
+# Setup
+# ================================================================
+
+export DESIGN_NAME     = firetail_trg
+export DESIGN_NICKNAME = firetail_trg
+export PLATFORM        = ihp-sg13g2
+
+# VERILOG_FILES and VERILOG_INCLUDE_DIRS come from design.json, by the top Makefile
+export SYNTH_HDL_FRONTEND = slang
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/firetail_trg_flow.sdc
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Every stage times and repairs both corners. Synthesis maps at the slow one.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1
+
+# ================================================================
+# Synthesis
+# ================================================================
+
+# ABC's area script maps for least delay and recovers area within that delay.
+# It reads no clock period. Adders keep the flow's Kogge-Stone carry map,
+# which the one-cycle baseline loop needs.
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ================================================================
+# Floorplan
+# ================================================================
+
+# Outline from the synthesized area, see floorplan_outline.tcl
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT      = 2.0
+export FLOORPLAN_MARGIN_X    = 10.08
+export FLOORPLAN_MARGIN_Y    = 11.34
+export FLOORPLAN_BAND1_SHARE = 0.29
+export FLOORPLAN_ROW_GAP     = 10.0
+export FLOORPLAN_MACRO_HALO  = 8.0
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan_outline.tcl
+
+export MAKE_TRACKS   = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Scan flops replace the plain ones before the power grid, since the swap
+# crashes once the grid exists.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export SOUTH_PIN_ORDER    = $(FLOW_DIR)/south_pins.txt
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# ================================================================
+# Placement
+# ================================================================
+
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+export SCAN_CHAINS_CORE      = 7
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ================================================================
+# Routing and finishing
+# ================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
