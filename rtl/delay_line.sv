@@ -32,29 +32,39 @@ module delay_line #(
   // Look-back and guard
   // ================================================================
 
-  logic [7:0] lookback;
   logic [7:0] pretrigger;
+  logic [7:0] pretrigger_new;
+  logic [7:0] pretrigger_next;
   logic [7:0] written;
+  logic [7:0] written_next;
 
-  assign lookback_change = cfg_apply && (cfg_lookback != lookback);
-  assign pretrigger      = cfg_lookback - 8'd7;
-  assign guard           = (written < pretrigger);
+  assign pretrigger_new  = cfg_lookback - 8'd7;
+  assign lookback_change = cfg_apply && (pretrigger_new != pretrigger);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      lookback <= 8'd16;
-    else if (cfg_apply)
-      lookback <= cfg_lookback;
+  always_comb begin
+    if (lookback_change)
+      written_next = '0;
+    else if (aligned_valid && guard)
+      written_next = written + 8'd1;
+    else
+      written_next = written;
   end
 
-  // Samples written since the last reset or change of L
+  assign pretrigger_next = cfg_apply ? pretrigger_new : pretrigger;
+
+  // The guard is registered, since it gates every delayed region sum. It
+  // follows a new L from the cycle after the commit is applied, and in
+  // that cycle the running sums clear and starts are blocked anyway.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      written <= '0;
-    else if (lookback_change)
-      written <= '0;
-    else if (aligned_valid && guard)
-      written <= written + 8'd1;
+    if (!rst_n) begin
+      pretrigger <= 8'd9;
+      written    <= '0;
+      guard      <= 1'b1;
+    end else begin
+      pretrigger <= pretrigger_next;
+      written    <= written_next;
+      guard      <= (written_next < pretrigger_next);
+    end
   end
 
   // ================================================================

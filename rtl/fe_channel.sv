@@ -8,15 +8,16 @@ module fe_channel (
   input  logic        scan_en,
   input  logic [11:0] sample,
   input  logic        prime,
-  input  logic [3:0]  cfg_k,
-  input  logic [3:0]  cfg_hold,
   input  logic [11:0] cfg_threshold,
-  input  logic [15:0] cfg_max_width,
+  input  logic [7:0]  shift_select,
+  input  logic [3:0]  hold,
+  input  logic [15:0] max_width,
   output logic [11:0] out,
   output logic        out_nonzero
 );
 
   logic [11:0] x;
+  logic [11:0] hit_level;
   logic [19:0] baseline;
   logic [3:0]  hold_count;
   logic [15:0] run_count;
@@ -26,11 +27,21 @@ module fe_channel (
   // Input register
   // ================================================================
 
+  // The compare level x + threshold is formed from the port, so that the
+  // hit, which selects the baseline update, is one compare in the loop.
+  // A sum above 4095 is held at 4095, which no baseline exceeds.
+  logic [12:0] hit_level_next;
+
+  assign hit_level_next = {1'b0, sample} + {1'b0, cfg_threshold};
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      x <= '0;
-    else
-      x <= sample;
+    if (!rst_n) begin
+      x         <= '0;
+      hit_level <= '0;
+    end else begin
+      x         <= sample;
+      hit_level <= hit_level_next[12] ? 12'hFFF : hit_level_next[11:0];
+    end
   end
 
   // ================================================================
@@ -46,7 +57,7 @@ module fe_channel (
 
   assign amplitude_difference = {1'b0, baseline[19:8]} - {1'b0, x};
   assign amplitude            = amplitude_difference[12] ? 12'd0 : amplitude_difference[11:0];
-  assign hit                  = !amplitude_difference[12] && (amplitude_difference[11:0] > cfg_threshold);
+  assign hit                  = (baseline[19:8] > hit_level);
 
   assign hold_nonzero = (hold_count != 4'd0);
   assign active       = hit || hold_nonzero;
@@ -60,37 +71,67 @@ module fe_channel (
   // the update is one three-operand add and the loop holds a single carry
   // chain. No difference is formed, so noise around a steady baseline, which
   // flips the sign of X - b, leaves the high bits of every operand still.
+  // Both sums are formed and the borrow selects one, since the low 8 bits of
+  // X are zero and the borrow is a short reduction of the low bits of b.
 
   logic [19:0] level;
-  logic [19:0] low_mask;
-  logic        borrow;
   logic [19:0] level_shifted;
-  logic [19:0] baseline_shifted_inverse;
+  logic [19:0] baseline_shifted;
+  logic [8:0]  low_mask;
+  logic        low_nonzero;
+  logic        borrow;
   logic [19:0] partial_sum;
   logic [19:0] partial_carry;
+  logic [19:0] updated_borrow;
+  logic [19:0] updated_no_borrow;
   logic [19:0] updated;
   logic [19:0] baseline_next;
 
-  assign level                    = {x, 8'd0};
-  assign low_mask                 = ~(20'hF_FFFF << cfg_k);
-  assign borrow                   = (level & low_mask) < (baseline & low_mask);
-  assign level_shifted            = level >> cfg_k;
-  assign baseline_shifted_inverse = ~(baseline >> cfg_k);
+  assign level = {x, 8'd0};
+
+  // shift by k = 2 .. 9, one-hot select
+  always_comb begin
+    level_shifted    = '0;
+    baseline_shifted = '0;
+    for (int j = 0; j < 8; j++) begin
+      level_shifted    = level_shifted | ({20{shift_select[j]}} & (level >> (j + 2)));
+      baseline_shifted = baseline_shifted | ({20{shift_select[j]}} & (baseline >> (j + 2)));
+    end
+  end
+
+  // borrow = (X mod 2^k) < (b mod 2^k), X mod 2^k is 0 or x[0] << 8
+  always_comb begin
+    low_mask = 9'h003;
+    for (int i = 2; i < 9; i++)
+      low_mask[i] = |(shift_select >> (i - 1));
+  end
+
+  assign low_nonzero = |(baseline[7:0] & low_mask[7:0]);
+
+  always_comb begin
+    if (!low_mask[8])
+      borrow = low_nonzero;
+    else if (x[0])
+      borrow = baseline[8] && low_nonzero;
+    else
+      borrow = baseline[8] || low_nonzero;
+  end
 
   // carry-save stage, b + (X >> k) + ~(b >> k)
-  assign partial_sum   = baseline ^ level_shifted ^ baseline_shifted_inverse;
+  assign partial_sum   = baseline ^ level_shifted ^ ~baseline_shifted;
   assign partial_carry = {(baseline[18:0] & level_shifted[18:0])
-                        | (baseline[18:0] & baseline_shifted_inverse[18:0])
-                        | (level_shifted[18:0] & baseline_shifted_inverse[18:0]), 1'b0};
+                        | (baseline[18:0] & ~baseline_shifted[18:0])
+                        | (level_shifted[18:0] & ~baseline_shifted[18:0]), 1'b0};
 
-  // carry-propagate stage, the carry in completes ~(b >> k) + 1 - borrow
+  // carry-propagate stage, the plus one completes ~(b >> k) + 1 - borrow
   prefix_adder #(.WIDTH(20)) u_update (
-    .a         (partial_sum),
-    .b         (partial_carry),
-    .carry_in  (!borrow),
-    .sum       (updated),
-    .carry_out ()
+    .a            (partial_sum),
+    .b            (partial_carry),
+    .sum          (updated_borrow),
+    .sum_plus_one (updated_no_borrow)
   );
+
+  assign updated = borrow ? updated_borrow : updated_no_borrow;
 
   always_comb begin
     if (prime)
@@ -122,7 +163,7 @@ module fe_channel (
 
   always_comb begin
     if (hit)
-      hold_next = cfg_hold;
+      hold_next = hold;
     else if (hold_nonzero)
       hold_next = hold_count - 4'd1;
     else
@@ -141,7 +182,7 @@ module fe_channel (
       end
     end else if (active) begin
       run_next       = run_incremented[15:0];
-      releasing_next = (run_incremented >= {1'b0, cfg_max_width});
+      releasing_next = (run_incremented >= {1'b0, max_width});
     end else begin
       run_next = 16'd0;
     end

@@ -31,22 +31,26 @@ module firetail_trg #(
   localparam int CONFIG_WIDTH   = 171;
   localparam int SNAPSHOT_WIDTH = 141;
 
+  localparam logic [15:0] MAX_WIDTH_RESET = 16'h1000;
+  localparam logic [3:0]  HOLD_RESET      = 4'd0;
+  localparam logic [3:0]  K_RESET         = 4'd4;
+
   localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {
-    32'd0,        // TIME_LOAD
-    16'h1000,     // MAX_WIDTH
-    18'h3_FFFF,   // DRIFT_MAX
-    18'd0,        // DRIFT_MIN
-    8'd0,         // A
-    8'd0,         // R
-    7'd16,        // N
-    8'd16,        // L
-    17'h1_FFFF,   // END_THRESHOLD
-    17'h1_FFFF,   // START_THRESHOLD
-    12'hFFF,      // CHANNEL_THRESHOLD
-    4'd0,         // HOLD
-    4'd4,         // K
-    1'b0,         // LOAD_TIME
-    1'b0          // ENABLE
+    32'd0,            // TIME_LOAD
+    MAX_WIDTH_RESET,  // MAX_WIDTH
+    18'h3_FFFF,       // DRIFT_MAX
+    18'd0,            // DRIFT_MIN
+    8'd0,             // A
+    8'd0,             // R
+    7'd16,            // N
+    8'd16,            // L
+    17'h1_FFFF,       // END_THRESHOLD
+    17'h1_FFFF,       // START_THRESHOLD
+    12'hFFF,          // CHANNEL_THRESHOLD
+    HOLD_RESET,       // HOLD
+    K_RESET,          // K
+    1'b0,             // LOAD_TIME
+    1'b0              // ENABLE
   };
 
   // Chains are stitched after synthesis.
@@ -174,7 +178,12 @@ module firetail_trg #(
   logic        status_guard;
   logic        status_pulse_open;
 
-  sample_path #(.REGIONS(REGIONS)) u_sample_path (
+  sample_path #(
+    .REGIONS         (REGIONS),
+    .K_RESET         (K_RESET),
+    .HOLD_RESET      (HOLD_RESET),
+    .MAX_WIDTH_RESET (MAX_WIDTH_RESET)
+  ) u_sample_path (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
     .scan_en               (core_gate_open),

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// prefix_adder.sv  Sklansky parallel-prefix adder
+// prefix_adder.sv  Sklansky compound adder, sum and sum plus one
 // ----------------------------------------------------------------
 
 module prefix_adder #(
@@ -7,9 +7,8 @@ module prefix_adder #(
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
-  input  logic             carry_in,
   output logic [WIDTH-1:0] sum,
-  output logic             carry_out
+  output logic [WIDTH-1:0] sum_plus_one
 );
 
   function automatic int prefix_levels(int width);
@@ -24,12 +23,13 @@ module prefix_adder #(
   logic [WIDTH-1:0]            half_sum;
   wire  [LEVELS:0][WIDTH-1:0]  generate_term;
   wire  [LEVELS:0][WIDTH-1:0]  propagate_term;
-  logic [WIDTH:0]              carry;
+  logic [WIDTH-1:0]            carry;
+  logic [WIDTH-1:0]            carry_plus_one;
 
-  // bit generate and propagate, carry in folded into bit 0
+  // bit generate and propagate
   assign half_sum = a ^ b;
 
-  assign generate_term[0]  = {a[WIDTH-1:1] & b[WIDTH-1:1], (a[0] & b[0]) | (half_sum[0] & carry_in)};
+  assign generate_term[0]  = a & b;
   assign propagate_term[0] = half_sum;
 
   // prefix tree
@@ -49,9 +49,10 @@ module prefix_adder #(
     end
   end
 
-  // sum
-  assign carry     = {generate_term[LEVELS], carry_in};
-  assign sum       = half_sum ^ carry[WIDTH-1:0];
-  assign carry_out = carry[WIDTH];
+  // both sums, carry in 0 and 1
+  assign carry          = {generate_term[LEVELS][WIDTH-2:0], 1'b0};
+  assign carry_plus_one = {generate_term[LEVELS][WIDTH-2:0] | propagate_term[LEVELS][WIDTH-2:0], 1'b1};
+  assign sum            = half_sum ^ carry;
+  assign sum_plus_one   = half_sum ^ carry_plus_one;
 
 endmodule

@@ -133,7 +133,7 @@ module pulse_finder #(
 
   logic                     context_clk;
   logic [REGIONS-1:0][23:0] integral;
-  logic [REGIONS-1:0]       integral_overflow;
+  logic [REGIONS-1:0]       integral_saturated;
   logic [23:0]              prompt;
   logic                     overlap;
   logic                     saturated;
@@ -151,42 +151,47 @@ module pulse_finder #(
       width_count <= '0;
       prompt      <= '0;
       overlap     <= 1'b0;
-      saturated   <= 1'b0;
     end else if (opening) begin
       pulse_start <= aligned_time;
       width_count <= 16'd1;
       prompt      <= 24'(aligned_total);
       overlap     <= previous_valid && (since_end < pretrigger);
-      saturated   <= 1'b0;
     end else if (accumulating) begin
       width_count <= width_count + 16'd1;
       if (width_count < 16'(cfg_prompt))
         prompt <= prompt + 24'(aligned_total);
-      if (|integral_overflow)
-        saturated <= 1'b1;
     end
   end
 
   // Region integrals, saturating at 2^24 - 1. The running sum plus one
-  // sample stays below 2^24, so the start needs no saturation.
+  // sample stays below 2^24, so the start needs no saturation. A carry out
+  // sets a sticky flag, and the integral reads 2^24 - 1 from then on,
+  // which keeps the carry off the select of the sum register.
   for (genvar r = 0; r < REGIONS; r++) begin : g_integral
     logic [24:0] extended;
     logic [23:0] value;
+    logic        overflow;
 
-    assign extended             = {1'b0, value} + 25'(aligned_region[r]);
-    assign integral_overflow[r] = extended[24];
+    assign extended = {1'b0, value} + 25'(aligned_region[r]);
 
     always_ff @(posedge context_clk or negedge rst_n) begin
-      if (!rst_n)
-        value <= '0;
-      else if (opening)
-        value <= running_sum[r] + 24'(aligned_region[r]);
-      else if (accumulating)
-        value <= extended[24] ? 24'hFF_FFFF : extended[23:0];
+      if (!rst_n) begin
+        value    <= '0;
+        overflow <= 1'b0;
+      end else if (opening) begin
+        value    <= running_sum[r] + 24'(aligned_region[r]);
+        overflow <= 1'b0;
+      end else if (accumulating) begin
+        value    <= extended[23:0];
+        overflow <= overflow || extended[24];
+      end
     end
 
-    assign integral[r] = value;
+    assign integral[r]           = overflow ? 24'hFF_FFFF : value;
+    assign integral_saturated[r] = overflow;
   end
+
+  assign saturated = |integral_saturated;
 
   // ================================================================
   // Holding register

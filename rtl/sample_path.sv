@@ -3,7 +3,10 @@
 // ----------------------------------------------------------------
 
 module sample_path #(
-  parameter int REGIONS = 8
+  parameter int          REGIONS         = 8,
+  parameter logic [3:0]  K_RESET         = 4'd4,
+  parameter logic [3:0]  HOLD_RESET      = 4'd0,
+  parameter logic [15:0] MAX_WIDTH_RESET = 16'h1000
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,12 +63,17 @@ module sample_path #(
   logic [31:0][11:0] channel_out;
   logic [31:0]       channel_nonzero;
 
-  front_end_array u_front_end (
+  front_end_array #(
+    .K_RESET         (K_RESET),
+    .HOLD_RESET      (HOLD_RESET),
+    .MAX_WIDTH_RESET (MAX_WIDTH_RESET)
+  ) u_front_end (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .adc_sample      (adc_sample),
     .prime           (prime),
+    .cfg_apply       (cfg_apply),
     .cfg_k           (cfg_k),
     .cfg_hold        (cfg_hold),
     .cfg_threshold   (cfg_channel_threshold),
