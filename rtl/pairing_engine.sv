@@ -32,14 +32,16 @@ module pairing_engine (
   output logic [8:0]   unscanned
 );
 
-  localparam logic [2:0] KIND_WALK  = 3'd0;
-  localparam logic [2:0] KIND_HEAD  = 3'd1;
-  localparam logic [2:0] KIND_FETCH = 3'd2;
-  localparam logic [2:0] KIND_HIGH  = 3'd3;
-  localparam logic [2:0] KIND_LOW   = 3'd4;
+  localparam logic [2:0] KIND_WALK      = 3'd0;
+  localparam logic [2:0] KIND_PROBE     = 3'd1;
+  localparam logic [2:0] KIND_FETCH     = 3'd2;
+  localparam logic [2:0] KIND_HIGH      = 3'd3;
+  localparam logic [2:0] KIND_LOW       = 3'd4;
+  localparam logic [2:0] KIND_PROBE_ONE = 3'd5;
 
-  localparam int         KEY_S1      = 48;
-  localparam logic [3:0] SWEEP_AHEAD = 4'd8;
+  localparam int         KEY_S1       = 48;
+  localparam logic [3:0] SWEEP_AHEAD  = 4'd8;
+  localparam logic [4:0] CREDIT_LIMIT = 5'd16;
 
   // ================================================================
   // State
@@ -83,13 +85,23 @@ module pairing_engine (
   logic [17:0]  drift_min_used;
   logic [17:0]  drift_max_used;
 
-  logic [31:0]  head_start;
-  logic         head_s1;
-  logic         head_known;
-  logic [31:0]  second_start;
-  logic         second_s1;
-  logic         second_known;
-  logic         head_read_busy;
+  // The credit entries from head up to probe_entry are known to be
+  // retirable, and their S1 bits are kept by entry number. Probes read
+  // keys from probe_entry on. A probe that finds an entry too young
+  // stops there, and the entry's start is held for a compare each cycle.
+  logic [4:0]   credit;
+  logic [15:0]  credit_s1;
+  logic [7:0]   probe_entry;
+  logic [4:0]   probe_issued;
+  logic         prefer_probe;
+  logic         hold_valid;
+  logic [31:0]  hold_start;
+  logic         hold_s1;
+  logic         result_valid;
+  logic         result_pair;
+  logic [1:0]   result_old;
+  logic [31:0]  result_start;
+  logic [31:0]  classified_start;
 
   logic [2:0]   tag_valid;
   logic [2:0]   tag_kind  [3];
@@ -108,22 +120,31 @@ module pairing_engine (
 
   logic [7:0] low_span;
   logic [7:0] high_span;
+  logic [8:0] probe_room;
+  logic [4:0] probe_ahead;
+  logic       probe_single;
   logic       want_fetch;
-  logic       want_head;
+  logic       want_probe;
+  logic       want_scan;
   logic       want_high;
   logic       want_low;
   logic       want_walk;
   logic [2:0] request_kind;
 
-  assign low_span  = high - low;
-  assign high_span = cur_entry - high;
+  assign low_span     = high - low;
+  assign high_span    = cur_entry - high;
+  assign probe_ahead  = credit + probe_issued;
+  assign probe_room   = count - {4'd0, probe_ahead};
+  assign probe_single = (probe_room == 9'd1);
 
   assign want_fetch = pend_valid && !fetch_issued && pair_ready;
-  assign want_head  = (count != 9'd0) && !head_known && !head_read_busy;
+  assign want_probe = (probe_room != 9'd0) && !hold_valid && (probe_ahead <= CREDIT_LIMIT - 5'd2);
   assign want_high  = cur_valid && !high_stop && ({4'd0, high_issued} < high_span) && (high_issued < SWEEP_AHEAD);
   assign want_low   = cur_valid && !low_stop && ({4'd0, low_issued} < low_span) && (low_issued < SWEEP_AHEAD);
   assign want_walk  = (walk_entry != tail) && !(cur_valid && next_valid);
+  assign want_scan  = want_high || want_low || want_walk;
 
+  // Probes and the scan take turns while both wait.
   always_comb begin
     read_request = 1'b1;
     read_full    = 1'b0;
@@ -133,9 +154,9 @@ module pairing_engine (
       read_full    = 1'b1;
       read_entry   = pend_s1_entry;
       request_kind = KIND_FETCH;
-    end else if (want_head) begin
-      read_entry   = head;
-      request_kind = KIND_HEAD;
+    end else if (want_probe && (prefer_probe || !want_scan)) begin
+      read_entry   = probe_entry + {3'd0, probe_issued};
+      request_kind = probe_single ? KIND_PROBE_ONE : KIND_PROBE;
     end else if (want_high && !(want_low && prefer_low)) begin
       read_entry   = high + {4'd0, high_issued};
       request_kind = KIND_HIGH;
@@ -155,41 +176,47 @@ module pairing_engine (
   // ================================================================
 
   // The reference time is the start of the oldest S2 not yet scanned.
-  // While entries wait to be classified that start is unknown, so
-  // nothing retires. A candidate being written may be an S2 that the
-  // reference does not show yet, so nothing retires in that cycle.
-  logic        reference_known;
+  // While that S2 still waits to be classified, the start of the
+  // newest classified entry stands in as a lower bound, because the
+  // S2 lies behind it. A candidate being written may be an S2 that the
+  // reference does not show yet, so the limit is not updated in that
+  // cycle.
   logic [31:0] reference_time;
-  logic        head_in_sweep;
 
   always_comb begin
-    reference_known = 1'b1;
-    reference_time  = aligned_time;
+    reference_time = aligned_time;
     if (pend_valid)
       reference_time = pend_key[31:0];
     else if (cur_valid)
       reference_time = cur_key[31:0];
-    else if (cursor != tail)
-      reference_known = 1'b0;
+    else if (unscanned != 9'd0)
+      reference_time = classified_start;
     else if (pending_valid)
       reference_time = pending_start;
   end
 
   // The limit, reference minus DRIFT_MAX minus 1, is registered to keep
-  // the subtraction out of the retire path. The reference only moves
-  // back when a candidate is written or the window changes, so the
-  // limit of those cycles is not used.
+  // the subtraction out of the compares. The reference never moves back
+  // except in a write cycle or when the window changes, so the limit
+  // keeps its value through a write and an entry once found retirable
+  // stays so until the window changes.
   logic [31:0] retire_limit;
   logic        limit_known;
-  logic [31:0] limit_distance;
+  logic [31:0] hold_distance;
+  logic        hold_passed;
+
+  assign hold_distance = retire_limit - hold_start;
+  assign hold_passed   = hold_valid && limit_known && !hold_distance[31];
 
   // While an S2 is under way the low sweep reads from low onwards, so
   // the head stops there until the sweep has passed it. Without an S2
   // the window pointers are dragged along instead.
-  assign head_in_sweep  = cur_valid && (head == low);
-  assign limit_distance = retire_limit - head_start;
-  assign retire         = (count != 9'd0) && head_known && limit_known && !cand_valid && !time_load
-                          && !head_in_sweep && !limit_distance[31];
+  logic head_in_sweep;
+  logic window_reset;
+
+  assign window_reset  = (cfg_drift_min != drift_min_used) || (cfg_drift_max != drift_max_used);
+  assign head_in_sweep = cur_valid && (head == low);
+  assign retire        = (credit != 5'd0) && !cand_valid && !time_load && !window_reset && !head_in_sweep;
 
   // ================================================================
   // Read data
@@ -197,13 +224,13 @@ module pairing_engine (
 
   logic        consume_walk;
   logic        consume_fetch;
-  logic        consume_head;
+  logic        consume_probe;
   logic        consume_sweep;
   logic [7:0]  first_entry;
 
   assign consume_walk  = tag_valid[2] && (tag_kind[2] == KIND_WALK);
   assign consume_fetch = tag_valid[2] && (tag_kind[2] == KIND_FETCH);
-  assign consume_head  = tag_valid[2] && (tag_kind[2] == KIND_HEAD);
+  assign consume_probe = tag_valid[2] && ((tag_kind[2] == KIND_PROBE) || (tag_kind[2] == KIND_PROBE_ONE));
   assign consume_sweep = tag_valid[2] && ((tag_kind[2] == KIND_HIGH) || (tag_kind[2] == KIND_LOW));
   assign first_entry   = tag_entry[2];
 
@@ -223,6 +250,16 @@ module pairing_engine (
   assign below[1]            = below_difference[1][31];
   assign above[0]            = above_difference[0][31];
   assign above[1]            = above_difference[1][31];
+
+  // Probe compares against the retire limit. The start of the first
+  // entry found too young is kept for the hold.
+  logic [31:0] old_difference [2];
+  logic [1:0]  old;
+
+  assign old_difference[0] = retire_limit - read_first[31:0];
+  assign old_difference[1] = retire_limit - read_second[31:0];
+  assign old[0]            = limit_known && !old_difference[0][31];
+  assign old[1]            = limit_known && !old_difference[1][31];
 
   // pair record
   logic [24:0] s1_area_sum;
@@ -314,84 +351,102 @@ module pairing_engine (
   logic [3:0]   low_issued_next;
   logic [3:0]   high_issued_next;
   logic         prefer_low_next;
-  logic [31:0]  head_start_next;
-  logic         head_s1_next;
-  logic         head_known_next;
-  logic [31:0]  second_start_next;
-  logic         second_s1_next;
-  logic         second_known_next;
-  logic         head_read_busy_next;
+  logic [4:0]   credit_next;
+  logic [15:0]  credit_s1_next;
+  logic [7:0]   probe_entry_next;
+  logic [4:0]   probe_issued_next;
+  logic         prefer_probe_next;
+  logic         hold_valid_next;
+  logic [31:0]  hold_start_next;
+  logic         hold_s1_next;
+  logic [31:0]  classified_start_next;
   logic [8:0]   unscanned_next;
-  logic         window_reset;
   logic         decide;
   logic         decide_pair;
   logic         flush_walk;
   logic         flush_high;
   logic         flush_low;
+  logic         flush_probe;
   logic         found_s2;
+  logic [1:0]   gain;
   logic [7:0]   head_after;
   logic [24:0]  cur_area_sum;
   logic [23:0]  cur_area;
 
-  assign window_reset = (cfg_drift_min != drift_min_used) || (cfg_drift_max != drift_max_used);
   assign head_after   = head + {7'd0, retire};
   assign cur_area_sum = {1'b0, cur_payload[23:0]} + {1'b0, cur_payload[47:24]};
   assign cur_area     = cur_area_sum[24] ? 24'hFF_FFFF : cur_area_sum[23:0];
 
   always_comb begin
-    pend_valid_next     = pend_valid;
-    pend_key_next       = pend_key;
-    pend_area_next      = pend_area;
-    pend_s1_entry_next  = pend_s1_entry;
-    fetch_issued_next   = fetch_issued;
-    cur_valid_next      = cur_valid;
-    cur_entry_next      = cur_entry;
-    cur_key_next        = cur_key;
-    cur_payload_next    = cur_payload;
-    next_valid_next     = next_valid;
-    next_entry_next     = next_entry;
-    next_key_next       = next_key;
-    next_payload_next   = next_payload;
-    cursor_next         = cursor;
-    walk_entry_next     = walk_entry;
-    low_next            = low;
-    high_next           = high;
-    window_s1_next      = window_s1;
-    last_s1_next        = last_s1;
-    low_stop_next       = low_stop;
-    high_stop_next      = high_stop;
-    low_issued_next     = low_issued;
-    high_issued_next    = high_issued;
-    prefer_low_next     = prefer_low;
-    head_start_next     = head_start;
-    head_s1_next        = head_s1;
-    head_known_next     = head_known;
-    second_start_next   = second_start;
-    second_s1_next      = second_s1;
-    second_known_next   = second_known;
-    head_read_busy_next = head_read_busy;
-    unscanned_next      = unscanned;
-    decide              = 1'b0;
-    decide_pair         = 1'b0;
-    flush_walk          = 1'b0;
-    flush_high          = 1'b0;
-    flush_low           = 1'b0;
-    found_s2            = 1'b0;
+    pend_valid_next       = pend_valid;
+    pend_key_next         = pend_key;
+    pend_area_next        = pend_area;
+    pend_s1_entry_next    = pend_s1_entry;
+    fetch_issued_next     = fetch_issued;
+    cur_valid_next        = cur_valid;
+    cur_entry_next        = cur_entry;
+    cur_key_next          = cur_key;
+    cur_payload_next      = cur_payload;
+    next_valid_next       = next_valid;
+    next_entry_next       = next_entry;
+    next_key_next         = next_key;
+    next_payload_next     = next_payload;
+    cursor_next           = cursor;
+    walk_entry_next       = walk_entry;
+    low_next              = low;
+    high_next             = high;
+    window_s1_next        = window_s1;
+    last_s1_next          = last_s1;
+    low_stop_next         = low_stop;
+    high_stop_next        = high_stop;
+    low_issued_next       = low_issued;
+    high_issued_next      = high_issued;
+    prefer_low_next       = prefer_low;
+    credit_next           = credit;
+    credit_s1_next        = credit_s1;
+    probe_entry_next      = probe_entry;
+    probe_issued_next     = probe_issued;
+    prefer_probe_next     = prefer_probe;
+    hold_valid_next       = hold_valid;
+    hold_start_next       = hold_start;
+    hold_s1_next          = hold_s1;
+    classified_start_next = classified_start;
+    unscanned_next        = unscanned;
+    decide                = 1'b0;
+    decide_pair           = 1'b0;
+    flush_walk            = 1'b0;
+    flush_high            = 1'b0;
+    flush_low             = 1'b0;
+    flush_probe           = 1'b0;
+    found_s2              = 1'b0;
+    gain                  = 2'd0;
 
     // issue
     if (read_grant) begin
       case (request_kind)
-        KIND_FETCH: fetch_issued_next   = 1'b1;
-        KIND_HEAD:  head_read_busy_next = 1'b1;
+        KIND_FETCH: fetch_issued_next = 1'b1;
+        KIND_PROBE: begin
+          probe_issued_next = probe_issued + 5'd2;
+          prefer_probe_next = 1'b0;
+        end
+        KIND_PROBE_ONE: begin
+          probe_issued_next = probe_issued + 5'd1;
+          prefer_probe_next = 1'b0;
+        end
         KIND_HIGH: begin
-          high_issued_next = high_issued + 4'd2;
-          prefer_low_next  = 1'b1;
+          high_issued_next  = high_issued + 4'd2;
+          prefer_low_next   = 1'b1;
+          prefer_probe_next = 1'b1;
         end
         KIND_LOW: begin
-          low_issued_next = low_issued + 4'd2;
-          prefer_low_next = 1'b0;
+          low_issued_next   = low_issued + 4'd2;
+          prefer_low_next   = 1'b0;
+          prefer_probe_next = 1'b1;
         end
-        default:    walk_entry_next     = walk_entry + 8'd1;
+        default: begin
+          walk_entry_next   = walk_entry + 8'd1;
+          prefer_probe_next = 1'b1;
+        end
       endcase
     end
 
@@ -478,7 +533,8 @@ module pairing_engine (
 
     // classification
     if (consume_walk && (first_entry == cursor)) begin
-      cursor_next = first_entry + 8'd1;
+      cursor_next           = first_entry + 8'd1;
+      classified_start_next = read_first[31:0];
       if (!read_first[KEY_S1]) begin
         found_s2        = 1'b1;
         flush_walk      = 1'b1;
@@ -500,39 +556,50 @@ module pairing_engine (
       end
     end
 
-    // Head cache: retire shifts it, a head read fills it, and a write
-    // fills the slot that the new entry takes.
-    if (retire) begin
-      head_start_next   = second_start;
-      head_s1_next      = second_s1;
-      head_known_next   = second_known;
-      second_known_next = 1'b0;
+    // With no S2 left to scan every entry still to classify is an S1,
+    // so the walk skips to the tail.
+    if (unscanned == 9'd0) begin
+      cursor_next     = tail;
+      walk_entry_next = tail;
+      flush_walk      = 1'b1;
     end
 
-    if (consume_head) begin
-      head_read_busy_next = 1'b0;
-      if ((first_entry == head) && !retire) begin
-        head_start_next = read_first[31:0];
-        head_s1_next    = read_first[KEY_S1];
-        head_known_next = 1'b1;
-        if ((count > 9'd1) && !second_known) begin
-          second_start_next = read_second[31:0];
-          second_s1_next    = read_second[KEY_S1];
-          second_known_next = 1'b1;
-        end
+    // Credit: a probe result or a released hold adds entries, and a
+    // retirement takes one. A write that finds every entry credited
+    // holds the new entry at once, which saves a probe.
+    if (result_valid) begin
+      probe_issued_next = probe_issued_next - (result_pair ? 5'd2 : 5'd1);
+      if (result_old[0]) begin
+        gain                             = 2'd1;
+        credit_s1_next[flag_entry[3:0]]  = flag_s1[0];
+      end
+      if (result_old[0] && result_pair && result_old[1]) begin
+        gain                             = 2'd2;
+        credit_s1_next[flag_second[3:0]] = flag_s1[1];
+      end
+      if (!result_old[0] || (result_pair && !result_old[1])) begin
+        hold_valid_next   = 1'b1;
+        hold_start_next   = result_start;
+        hold_s1_next      = result_old[0] ? flag_s1[1] : flag_s1[0];
+        flush_probe       = 1'b1;
+        probe_issued_next = 5'd0;
       end
     end
 
-    if (write_accept) begin
-      if (count == {8'd0, retire}) begin
-        head_start_next = cand_key[31:0];
-        head_s1_next    = cand_key[KEY_S1];
-        head_known_next = 1'b1;
-      end else if (count == {8'd0, retire} + 9'd1) begin
-        second_start_next = cand_key[31:0];
-        second_s1_next    = cand_key[KEY_S1];
-        second_known_next = 1'b1;
-      end
+    if (hold_passed) begin
+      gain                              = 2'd1;
+      credit_s1_next[probe_entry[3:0]]  = hold_s1;
+      hold_valid_next                   = 1'b0;
+    end
+
+    credit_next      = credit - {4'd0, retire} + {3'd0, gain};
+    probe_entry_next = probe_entry + {6'd0, gain};
+
+    if (write_accept && !hold_valid && !result_valid && (probe_issued == 5'd0) && (count == {4'd0, credit})
+        && (credit < CREDIT_LIMIT)) begin
+      hold_valid_next = 1'b1;
+      hold_start_next = cand_key[31:0];
+      hold_s1_next    = cand_key[KEY_S1];
     end
 
     // window pointers follow a retired head
@@ -540,7 +607,7 @@ module pairing_engine (
       low_next = head_after;
       if (low == high)
         high_next = head_after;
-      else if (head_s1)
+      else if (credit_s1[head[3:0]])
         window_s1_next = window_s1_next - 9'd1;
     end
 
@@ -550,6 +617,8 @@ module pairing_engine (
       if (!cand_key[KEY_S1])
         unscanned_next = unscanned_next + 9'd1;
       if (cursor_next == tail) begin
+        if (cand_key[KEY_S1] || !(cur_valid_next && next_valid_next))
+          classified_start_next = cand_key[31:0];
         if (cand_key[KEY_S1]) begin
           cursor_next     = tail + 8'd1;
           walk_entry_next = tail + 8'd1;
@@ -574,41 +643,53 @@ module pairing_engine (
     // A new drift window empties the window, and the sweeps of cur
     // start again from the head.
     if (window_reset) begin
-      flush_high       = 1'b1;
-      flush_low        = 1'b1;
-      low_next         = head_after;
-      high_next        = head_after;
-      window_s1_next   = 9'd0;
-      low_stop_next    = 1'b0;
-      high_stop_next   = 1'b0;
-      low_issued_next  = 4'd0;
-      high_issued_next = 4'd0;
+      flush_high        = 1'b1;
+      flush_low         = 1'b1;
+      low_next          = head_after;
+      high_next         = head_after;
+      window_s1_next    = 9'd0;
+      low_stop_next     = 1'b0;
+      high_stop_next    = 1'b0;
+      low_issued_next   = 4'd0;
+      high_issued_next  = 4'd0;
+      credit_next       = 5'd0;
+      probe_entry_next  = head;
+      probe_issued_next = 5'd0;
+      hold_valid_next   = 1'b0;
+      flush_probe       = 1'b1;
     end
 
     // timestamp load empties the queue
     if (time_load) begin
-      pend_valid_next     = 1'b0;
-      cur_valid_next      = 1'b0;
-      next_valid_next     = 1'b0;
-      cursor_next         = tail;
-      walk_entry_next     = tail;
-      low_next            = tail;
-      high_next           = tail;
-      window_s1_next      = 9'd0;
-      low_stop_next       = 1'b0;
-      high_stop_next      = 1'b0;
-      low_issued_next     = 4'd0;
-      high_issued_next    = 4'd0;
-      head_known_next     = 1'b0;
-      second_known_next   = 1'b0;
-      head_read_busy_next = 1'b0;
-      unscanned_next      = 9'd0;
+      pend_valid_next   = 1'b0;
+      cur_valid_next    = 1'b0;
+      next_valid_next   = 1'b0;
+      cursor_next       = tail;
+      walk_entry_next   = tail;
+      low_next          = tail;
+      high_next         = tail;
+      window_s1_next    = 9'd0;
+      low_stop_next     = 1'b0;
+      high_stop_next    = 1'b0;
+      low_issued_next   = 4'd0;
+      high_issued_next  = 4'd0;
+      credit_next       = 5'd0;
+      probe_entry_next  = tail;
+      probe_issued_next = 5'd0;
+      hold_valid_next   = 1'b0;
+      unscanned_next    = 9'd0;
     end
   end
 
-  // Reads in flight behind a finished walk or sweep are dropped.
+  // Reads in flight behind a finished walk, sweep or probe are dropped.
   logic [2:0] tag_valid_next;
   logic       flag_valid_next;
+  logic       result_valid_next;
+  logic [2:0] kind_probe;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_kind_probe
+    assign kind_probe[stage] = (tag_kind[stage] == KIND_PROBE) || (tag_kind[stage] == KIND_PROBE_ONE);
+  end
 
   always_comb begin
     tag_valid_next[0] = read_grant;
@@ -620,6 +701,8 @@ module pairing_engine (
       tag_valid_next[0] = 1'b0;
     if (flush_low && (request_kind == KIND_LOW))
       tag_valid_next[0] = 1'b0;
+    if (flush_probe && ((request_kind == KIND_PROBE) || (request_kind == KIND_PROBE_ONE)))
+      tag_valid_next[0] = 1'b0;
     for (int s = 0; s < 2; s++) begin
       if (flush_walk && (tag_kind[s] == KIND_WALK))
         tag_valid_next[s + 1] = 1'b0;
@@ -627,15 +710,19 @@ module pairing_engine (
         tag_valid_next[s + 1] = 1'b0;
       if (flush_low && (tag_kind[s] == KIND_LOW))
         tag_valid_next[s + 1] = 1'b0;
+      if (flush_probe && kind_probe[s])
+        tag_valid_next[s + 1] = 1'b0;
     end
     flag_valid_next = consume_sweep;
     if (flush_high && (tag_kind[2] == KIND_HIGH))
       flag_valid_next = 1'b0;
     if (flush_low && (tag_kind[2] == KIND_LOW))
       flag_valid_next = 1'b0;
+    result_valid_next = consume_probe && !flush_probe;
     if (time_load) begin
-      tag_valid_next  = 3'd0;
-      flag_valid_next = 1'b0;
+      tag_valid_next    = 3'd0;
+      flag_valid_next   = 1'b0;
+      result_valid_next = 1'b0;
     end
   end
 
@@ -650,7 +737,7 @@ module pairing_engine (
   logic engine_clk;
 
   assign awake_next = (count != 9'd0) || write_accept || pending_valid || cur_valid_next || pend_valid_next
-                      || (tag_valid_next != 3'd0) || flag_valid_next || head_read_busy_next;
+                      || (tag_valid_next != 3'd0) || flag_valid_next || result_valid_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -668,57 +755,63 @@ module pairing_engine (
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pend_valid     <= 1'b0;
-      pend_key       <= '0;
-      pend_area      <= '0;
-      pend_s1_entry  <= '0;
-      fetch_issued   <= 1'b0;
-      cur_valid      <= 1'b0;
-      cur_entry      <= '0;
-      cur_key        <= '0;
-      cur_payload    <= '0;
-      next_valid     <= 1'b0;
-      next_entry     <= '0;
-      next_key       <= '0;
-      next_payload   <= '0;
-      cursor         <= '0;
-      walk_entry     <= '0;
-      low            <= '0;
-      high           <= '0;
-      window_s1      <= '0;
-      last_s1        <= '0;
-      low_stop       <= 1'b0;
-      high_stop      <= 1'b0;
-      low_issued     <= '0;
-      high_issued    <= '0;
-      prefer_low     <= 1'b0;
-      low_bound      <= '0;
-      high_bound     <= '0;
-      retire_limit   <= '0;
-      limit_known    <= 1'b0;
-      drift_min_used <= '0;
-      drift_max_used <= '0;
-      head_start     <= '0;
-      head_s1        <= 1'b0;
-      head_known     <= 1'b0;
-      second_start   <= '0;
-      second_s1      <= 1'b0;
-      second_known   <= 1'b0;
-      head_read_busy <= 1'b0;
-      unscanned      <= '0;
-      tag_valid      <= '0;
-      tag_kind[0]    <= KIND_WALK;
-      tag_kind[1]    <= KIND_WALK;
-      tag_kind[2]    <= KIND_WALK;
-      tag_entry[0]   <= '0;
-      tag_entry[1]   <= '0;
-      tag_entry[2]   <= '0;
-      flag_valid     <= 1'b0;
-      flag_low       <= 1'b0;
-      flag_entry     <= '0;
-      flag_below     <= '0;
-      flag_above     <= '0;
-      flag_s1        <= '0;
+      pend_valid       <= 1'b0;
+      pend_key         <= '0;
+      pend_area        <= '0;
+      pend_s1_entry    <= '0;
+      fetch_issued     <= 1'b0;
+      cur_valid        <= 1'b0;
+      cur_entry        <= '0;
+      cur_key          <= '0;
+      cur_payload      <= '0;
+      next_valid       <= 1'b0;
+      next_entry       <= '0;
+      next_key         <= '0;
+      next_payload     <= '0;
+      cursor           <= '0;
+      walk_entry       <= '0;
+      low              <= '0;
+      high             <= '0;
+      window_s1        <= '0;
+      last_s1          <= '0;
+      low_stop         <= 1'b0;
+      high_stop        <= 1'b0;
+      low_issued       <= '0;
+      high_issued      <= '0;
+      prefer_low       <= 1'b0;
+      low_bound        <= '0;
+      high_bound       <= '0;
+      retire_limit     <= '0;
+      limit_known      <= 1'b0;
+      credit           <= '0;
+      credit_s1        <= '0;
+      probe_entry      <= '0;
+      probe_issued     <= '0;
+      prefer_probe     <= 1'b0;
+      hold_valid       <= 1'b0;
+      hold_start       <= '0;
+      hold_s1          <= 1'b0;
+      result_valid     <= 1'b0;
+      result_pair      <= 1'b0;
+      result_old       <= '0;
+      result_start     <= '0;
+      classified_start <= '0;
+      drift_min_used   <= '0;
+      drift_max_used   <= '0;
+      unscanned        <= '0;
+      tag_valid        <= '0;
+      tag_kind[0]      <= KIND_WALK;
+      tag_kind[1]      <= KIND_WALK;
+      tag_kind[2]      <= KIND_WALK;
+      tag_entry[0]     <= '0;
+      tag_entry[1]     <= '0;
+      tag_entry[2]     <= '0;
+      flag_valid       <= 1'b0;
+      flag_low         <= 1'b0;
+      flag_entry       <= '0;
+      flag_below       <= '0;
+      flag_above       <= '0;
+      flag_s1          <= '0;
     end else begin
       pend_valid     <= pend_valid_next;
       pend_key       <= pend_key_next;
@@ -746,31 +839,38 @@ module pairing_engine (
       prefer_low     <= prefer_low_next;
       low_bound      <= cur_key[31:0] - {14'd0, cfg_drift_max};
       high_bound     <= cur_key[31:0] - {14'd0, cfg_drift_min};
-      retire_limit   <= reference_time + ~{14'd0, cfg_drift_max};
-      limit_known    <= reference_known && !cand_valid && !time_load && !window_reset;
-      drift_min_used <= cfg_drift_min;
-      drift_max_used <= cfg_drift_max;
-      head_start     <= head_start_next;
-      head_s1        <= head_s1_next;
-      head_known     <= head_known_next;
-      second_start   <= second_start_next;
-      second_s1      <= second_s1_next;
-      second_known   <= second_known_next;
-      head_read_busy <= head_read_busy_next;
-      unscanned      <= unscanned_next;
-      tag_valid      <= tag_valid_next;
-      tag_kind[0]    <= request_kind;
-      tag_kind[1]    <= tag_kind[0];
-      tag_kind[2]    <= tag_kind[1];
-      tag_entry[0]   <= read_entry;
-      tag_entry[1]   <= tag_entry[0];
-      tag_entry[2]   <= tag_entry[1];
-      flag_valid     <= flag_valid_next;
-      flag_low       <= (tag_kind[2] == KIND_LOW);
-      flag_entry     <= tag_entry[2];
-      flag_below     <= below;
-      flag_above     <= above;
-      flag_s1        <= {read_second[KEY_S1], read_first[KEY_S1]};
+      if (!cand_valid)
+        retire_limit <= reference_time + ~{14'd0, cfg_drift_max};
+      limit_known      <= (limit_known || !cand_valid) && !time_load && !window_reset;
+      credit           <= credit_next;
+      credit_s1        <= credit_s1_next;
+      probe_entry      <= probe_entry_next;
+      probe_issued     <= probe_issued_next;
+      prefer_probe     <= prefer_probe_next;
+      hold_valid       <= hold_valid_next;
+      hold_start       <= hold_start_next;
+      hold_s1          <= hold_s1_next;
+      result_valid     <= result_valid_next;
+      result_pair      <= (tag_kind[2] == KIND_PROBE);
+      result_old       <= old;
+      result_start     <= old[0] ? read_second[31:0] : read_first[31:0];
+      classified_start <= classified_start_next;
+      drift_min_used   <= cfg_drift_min;
+      drift_max_used   <= cfg_drift_max;
+      unscanned        <= unscanned_next;
+      tag_valid        <= tag_valid_next;
+      tag_kind[0]      <= request_kind;
+      tag_kind[1]      <= tag_kind[0];
+      tag_kind[2]      <= tag_kind[1];
+      tag_entry[0]     <= read_entry;
+      tag_entry[1]     <= tag_entry[0];
+      tag_entry[2]     <= tag_entry[1];
+      flag_valid       <= flag_valid_next;
+      flag_low         <= (tag_kind[2] == KIND_LOW);
+      flag_entry       <= tag_entry[2];
+      flag_below       <= below;
+      flag_above       <= above;
+      flag_s1          <= {read_second[KEY_S1], read_first[KEY_S1]};
     end
   end
 
