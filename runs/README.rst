@@ -17,4 +17,5 @@ Run    Commit      Stage         WNS (ns)   TNS (ns)    Hold      Overflow  DRC 
 =====  ==========  ============  =========  ==========  ========  ========  =====  ==========  ===========================
 P1     1a9e5f7     placement     -1.155     -139.6      -0.633    n/a       n/a    831,217     ``place_1.rst``
 P2     898953b     placement     -0.295     -3.9        -0.646    n/a       n/a    864,910     ``place_2.rst``
+P3     898953b     placement     -0.974     -76.9       -0.635    n/a       n/a    924,373     ``place_3_abc.rst``
 =====  ==========  ============  =========  ==========  ========  ========  =====  ==========  ===========================
