@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK      := build/flow
 RESULTS   := $(WORK)/results/ihp-sg13g2/firetail_trg/base
 LOGS      := $(WORK)/logs/ihp-sg13g2/firetail_trg/base
+REPORTS   := $(WORK)/reports/ihp-sg13g2/firetail_trg/base
 
 design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"] or []))')
 
@@ -20,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
          VERILOG_INCLUDE_DIRS="$(abspath $(VERILOG_INCLUDE_DIRS))"
 
-.PHONY: synth floorplan place clean-flow place-gate check-floorplan check-floorplan-fault place-timing ci-place
+.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio ci-place
 
 # ================================================================
 # Implementation
@@ -34,6 +35,19 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+gds: final
+	$(ORFS) gds
+	$(PYTHON_EXE) flow/final_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(WORK)/layout.png
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
@@ -65,6 +79,22 @@ check-floorplan-fault:
 
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_func TIMING_MODE=func
+
+# Clock skew, insertion delay and SRAM clock lead of a stage's database
+CLOCK_STAGE ?= 4_cts
+
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE) \
+	  CLOCK_REPORT_ODB=$(CURDIR)/$(RESULTS)/$(CLOCK_STAGE).odb \
+	  CLOCK_REPORT_FILE=$(CURDIR)/$(REPORTS)/clock_report_$(CLOCK_STAGE).txt
+
+# Idle and partial-load standard-cell power against the sustained workload;
+# give POWER_NETLIST and POWER_SPEF for the routed netlist
+POWER_NETLIST ?= $(RESULTS)/1_2_yosys.v
+POWER_SPEF    ?=
+
+power-ratio:
+	$(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --threads 3
 
 # ================================================================
 # Continuous integration

@@ -83,9 +83,21 @@ export SCAN_CHAINS_CORE      = 7
 # Clock tree
 # ================================================================
 
+# The kit's fanout limit of 8 binds the leaves of the tree too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+export CTS_BUF_DISTANCE = 200
+
+# SRAM clock pins leave the tree before it is built and come back on an
+# early tap, SRAM_CLOCK_LEAD ahead of the registers around each macro
+export PRE_CTS_TCL     = $(FLOW_DIR)/cts_pre.tcl
+export SRAM_CLOCK_LEAD = 0.65
+
+# Port budgets follow the built tree, so timing repair waits for the SDC to
+# be read again in the tree's own hook. The flow drops SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export REPAIR_SDC_FILE        = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.05
 
 # ================================================================
 # Routing and finishing
@@ -94,3 +106,23 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+
+# ================================================================
+# Global route
+# ================================================================
+
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_global_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ================================================================
+# Detailed route
+# ================================================================
+
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/route_detail_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ================================================================
+# Final
+# ================================================================
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -17,7 +17,6 @@ module fe_channel (
 );
 
   logic [11:0] x;
-  logic [11:0] hit_level;
   logic [19:0] baseline;
   logic [3:0]  hold_count;
   logic [15:0] run_count;
@@ -27,21 +26,11 @@ module fe_channel (
   // Input register
   // ================================================================
 
-  // The compare level x + threshold is formed from the port, so that the
-  // hit, which selects the baseline update, is one compare in the loop.
-  // A sum above 4095 is held at 4095, which no baseline exceeds.
-  logic [12:0] hit_level_next;
-
-  assign hit_level_next = {1'b0, sample} + {1'b0, cfg_threshold};
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x         <= '0;
-      hit_level <= '0;
-    end else begin
-      x         <= sample;
-      hit_level <= hit_level_next[12] ? 12'hFFF : hit_level_next[11:0];
-    end
+    if (!rst_n)
+      x <= '0;
+    else
+      x <= sample;
   end
 
   // ================================================================
@@ -57,7 +46,32 @@ module fe_channel (
 
   assign amplitude_difference = {1'b0, baseline[19:8]} - {1'b0, x};
   assign amplitude            = amplitude_difference[12] ? 12'd0 : amplitude_difference[11:0];
-  assign hit                  = (baseline[19:8] > hit_level);
+
+  // hit when (b >> 8) - x - threshold - 1 >= 0. The three operands are
+  // reduced carry-save, so the compare is one carry chain in the loop,
+  // with no difference formed first.
+  logic [13:0] hit_a;
+  logic [13:0] hit_b;
+  logic [13:0] hit_c;
+  logic [13:0] hit_sum;
+  logic [13:0] hit_carry;
+  logic [13:0] hit_unused;
+  logic [13:0] hit_total;
+
+  assign hit_a     = {2'b00, baseline[19:8]};
+  assign hit_b     = ~{2'b00, x};
+  assign hit_c     = ~{2'b00, cfg_threshold};
+  assign hit_sum   = hit_a ^ hit_b ^ hit_c;
+  assign hit_carry = {(hit_a[12:0] & hit_b[12:0]) | (hit_a[12:0] & hit_c[12:0]) | (hit_b[12:0] & hit_c[12:0]), 1'b0};
+
+  prefix_adder #(.WIDTH(14)) u_hit (
+    .a            (hit_sum),
+    .b            (hit_carry),
+    .sum          (hit_unused),
+    .sum_plus_one (hit_total)
+  );
+
+  assign hit = !hit_total[13];
 
   assign hold_nonzero = (hold_count != 4'd0);
   assign active       = hit || hold_nonzero;

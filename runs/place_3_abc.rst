@@ -21,7 +21,7 @@ WNS, slow, func (ns)              -0.295       -0.974
 TNS (ns)                          -3.9         -76.9
 ================================  ===========  ===========
 
-The delay script gave 7% more area and worse placed timing, because its
-larger netlist spread further and its buffering was removed before
-placement with the rest of ABC's buffers. The flow keeps ``ABC_AREA = 1``.
+The delay script gave 7% more area and 0.68 ns worse placed timing. Its
+worst path (a classifier product from the ``A`` shadow) was not analysed
+further. The flow keeps ``ABC_AREA = 1``.
 The remaining long paths are fixed in the RTL.
