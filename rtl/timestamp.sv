@@ -29,14 +29,40 @@ module timestamp (
   assign prime         = (fill == 3'd1);
   assign aligned_valid = (fill == 3'd7);
 
-  // A load sets the timestamp of the next compare-aligned sample.
+  // A load sets the timestamp of the next compare-aligned sample. Each
+  // byte increments when every byte below it is full, and those full flags
+  // are registers, so the count has no 32-bit carry chain.
+  logic [3:0]  byte_full;
+  logic [3:0]  byte_carry;
+  logic [31:0] time_incremented;
+  logic [3:0]  full_incremented;
+  logic [3:0]  full_loaded;
+
+  always_comb begin
+    byte_carry[0] = 1'b1;
+    for (int j = 1; j < 4; j++)
+      byte_carry[j] = byte_carry[j-1] && byte_full[j-1];
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      time_incremented[8*j +: 8] = aligned_time[8*j +: 8] + {7'd0, byte_carry[j]};
+      full_incremented[j]        = (time_incremented[8*j +: 8] == 8'hFF);
+      full_loaded[j]             = (time_value[8*j +: 8] == 8'hFF);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       aligned_time <= '0;
-    else if (time_load)
+      byte_full    <= '0;
+    end else if (time_load) begin
       aligned_time <= time_value;
-    else if (aligned_valid)
-      aligned_time <= aligned_time + 32'd1;
+      byte_full    <= full_loaded;
+    end else if (aligned_valid) begin
+      aligned_time <= time_incremented;
+      byte_full    <= full_incremented;
+    end
   end
 
 endmodule
