@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
          VERILOG_INCLUDE_DIRS="$(abspath $(VERILOG_INCLUDE_DIRS))"
 
-.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio ci-place
+.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio scan-shift xcheck model-check bench ci ci-place
 
 # ================================================================
 # Implementation
@@ -96,9 +96,36 @@ POWER_SPEF    ?=
 power-ratio:
 	$(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --threads 3
 
+# Flush of every scan chain on the netlist of a database
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --odb $(SCAN_ODB) --threads 3
+
+# Four-state reset simulation of the RTL
+xcheck:
+	scripts/xcheck.sh
+
+# ================================================================
+# Verification
+# ================================================================
+
+# Model self-test, and the committed cases equal a fresh generation
+model-check:
+	cd model && $(PYTHON) -m unittest -q test_model
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+bench:
+	signoff run signoff/firetail_trg.toml --only lock,design,bench,mutants -j 8 --out build/signoff_bench
+
 # ================================================================
 # Continuous integration
 # ================================================================
+
+ci: model-check bench xcheck
+	$(MAKE) ci-place
+	$(MAKE) check-floorplan-fault
 
 # From a clean build through placement: the flow's gate, sign-off's early
 # checks on the placed database, then the floorplan and scan check
