@@ -49,6 +49,11 @@ gds: final
 	$(ORFS) gds
 	$(PYTHON_EXE) flow/final_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(WORK)/layout.png
 
+# One ORFS stage on the saved databases, to restart from the stage that
+# changed (make stage-do-cts, stage-do-grt, stage-do-5_2_route, ...)
+stage-%:
+	$(ORFS) $*
+
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
 

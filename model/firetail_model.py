@@ -371,6 +371,7 @@ CAPTURE_LATENCY = 4
 COMMIT_DONE_NS   = 6 * CORE_PERIOD_NS + 3 * APB_PERIOD_NS + 3 * CORE_PERIOD_NS + 3 * APB_PERIOD_NS
 SNAPSHOT_DONE_NS = 4 * CORE_PERIOD_NS + 6 * APB_PERIOD_NS + 3 * CORE_PERIOD_NS + 3 * APB_PERIOD_NS
 BUSY_SURE_NS     = 100.0
+LOST_MARGIN_NS   = 10.0
 
 # Bench timing: both clocks rise half a period after time 0. An APB
 # operation waits for its core edge, starts its setup phase at the next APB
@@ -387,6 +388,10 @@ def core_edge_time(cycle, period_ns=CORE_PERIOD_NS):
 
 def apb_falling_after(time_ns):
     return (math.floor(time_ns / APB_PERIOD_NS + 1e-9) + 1) * APB_PERIOD_NS
+
+
+def apb_rising_after(time_ns):
+    return apb_falling_after(time_ns - APB_PERIOD_NS / 2) + APB_PERIOD_NS / 2
 
 
 def core_cycle_at(time_ns, period_ns=CORE_PERIOD_NS):
@@ -435,6 +440,7 @@ class Handshake:
     cycle: int
     config: Config = None
     uncertain: bool = False
+    lost: bool = False
 
 
 @dataclass
@@ -600,7 +606,10 @@ class ApbSide:
             self.commit_busy = False
         if address == SNAPSHOT and (op.b & 1) and (op.c & 1) == 0 and self.snapshot_busy:
             self.snapshot_busy = False
-            if self.snapshot.uncertain:
+            if self.snapshot.lost:
+                self.snapshot_lost = True
+                self.status_known = True
+            elif self.snapshot.uncertain:
                 self.status_known = False
                 self.kept_known = False
             else:
@@ -620,11 +629,30 @@ class ApbSide:
                 length = COMMIT_DONE_NS if handshake.kind == "commit" else SNAPSHOT_DONE_NS
                 handshake.done_ns = max(handshake.done_ns, end_ns + length)
 
+    def keep_check(self, handshake):
+        # The core raises the acknowledge at its third edge after the write
+        # completes. The APB side keeps the capture only if the acknowledge is
+        # still high at the three edges after the first one that samples it.
+        acknowledge_ns = core_edge_time(core_cycle_at(handshake.complete_ns, self.period) + 2,
+                                        self.period)
+        first_ns = apb_rising_after(acknowledge_ns)
+        return first_ns, first_ns + 3 * APB_PERIOD_NS
+
     def core_reset(self, op):
         begin_ns = (op.cycle + 1) * self.period
         end_ns = core_edge_time(first_sample_after_reset(op.cycle, op.a), self.period)
         cut = self.overlaps(self.commit, begin_ns, end_ns)
+
+        # A reset well inside the keep check drops the acknowledge under it
+        lost = False
+        snapshot = self.snapshot if self.snapshot_busy else None
+        if snapshot is not None and not snapshot.uncertain:
+            first_ns, last_ns = self.keep_check(snapshot)
+            lost = snapshot.lost or first_ns + LOST_MARGIN_NS < begin_ns < last_ns - LOST_MARGIN_NS
         self.mark_uncertain(begin_ns, end_ns)
+        if lost:
+            snapshot.uncertain = False
+            snapshot.lost = True
         self.core_resets.append((op, cut))
 
     def apb_reset(self, op):

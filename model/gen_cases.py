@@ -413,7 +413,9 @@ def core_reset():
     apply, cycle = case.commit(cycle)
     line = traffic(case, apply + 100, apply + 500)
 
-    # review R8: core reset in each phase of the snapshot handshake
+    # review R8: core reset in each phase of the snapshot handshake. A reset
+    # well inside the APB side's keep check always ends in LOST, and the
+    # status read after it is exact.
     cycle = line + 150
     for delay in range(4, 38, 2):
         case.op(cycle, model.OP_WRITE, SNAPSHOT, 1, 0, "snapshot")
@@ -427,6 +429,10 @@ def core_reset():
     case.lines = min(case.lines, line + 420)
     result = case.build()
     classes_as_planned(case, result)
+
+    lost = [op for op in result.ops if op.code == model.OP_READ and op.a == SNAPSHOT
+            and op.c == 0xFFFFFFFF and op.b == 4]
+    expect(len(lost) >= 2, f"core_reset: {len(lost)} snapshots lost for sure")
     return case
 
 
@@ -574,9 +580,15 @@ def record_for(result, line):
 
 STALL_LENGTH    = 3000
 CATCH_UP_CYCLES = 16
+CLUSTER_ENTRY   = 3
 
 
-def backpressure():
+def queue_entry(result, line):
+    written = [c for c in result.core.candidates if c.fate in ("queued", "retired")]
+    return next(i for i, c in enumerate(written) if c.start_line == line) % model.QUEUE_DEPTH
+
+
+def backpressure(padding=None):
     case = Case("backpressure", 9000, seed=808)
     reset_all(case)
     config = Config(enable=True, k=4, hold=0, channel_threshold=30, start_threshold=1500,
@@ -614,10 +626,17 @@ def backpressure():
     # S2s the stall blocks, every entry from the S1 on stays needed, so the
     # ring fills at the same write and the drops are exact. No candidate
     # arrives within 64 cycles of the release.
+    #
+    # Lone S1s ahead of the cluster put its S1 on entry 3 of a group of 16.
+    # The S2s the walk finds after the release then lie just past an 8-entry
+    # boundary, next to the tail of the full ring, and a seventh S2 further
+    # back still has to be found by the walk before the ring can drain.
     wide = replace(config, drift_max=48)
     apply, _ = case.commit(case.configure(quiet_end, wide, (DRIFT_MAX,)))
-    cluster = apply + 300
-    fill_end = train(case, cluster, ["S1"] + ["S2"] * 6 + ["S1"] * 320)
+    for lone in range(padding or 0):
+        train(case, apply + 60 + 16 * lone, ["S1"])
+    cluster = apply + 450
+    fill_end = train(case, cluster, ["S1"] + ["S2"] * 6 + ["S1"] * 8 + ["S2"] + ["S1"] * 311)
     release = fill_end + 200
     case.stall(cluster - 100, release - (cluster - 100))
     case.snapshot(fill_end - 400, (SNAP_CANDIDATES, SNAP_PAIRS, SNAP_DROP_FULL, SNAP_STATUS),
@@ -626,8 +645,11 @@ def backpressure():
     case.snapshot(line + 200)
     case.lines = line + 450
     result = case.build()
+    if padding is None:
+        return backpressure((CLUSTER_ENTRY - queue_entry(result, cluster)) % 16)
     classes_as_planned(case, result)
 
+    expect(queue_entry(result, cluster) % 16 == CLUSTER_ENTRY, "backpressure: cluster entry")
     for start in quartets:
         expect(record_for(result, start) is None, "backpressure: R6 quartet S2 gave a record")
     full_reads = [op for op in result.ops if op.code == model.OP_READ and op.a == SNAP_STATUS]
@@ -690,8 +712,9 @@ def time_wrap():
     # in the queue and a pulse open at the load. The open pulse holds the
     # reference time, so the S1 stays queued even with DRIFT_MAX 16. The
     # pulse level stays between the end and start thresholds, so it does not
-    # reopen after the discard.
-    back = replace(short, load_time=True, time_load=0x00000100)
+    # reopen after the discard. The loaded value ends in 0xFF, so the first
+    # count after the load carries into the second byte.
+    back = replace(short, load_time=True, time_load=0x000000FF)
     op_cycle = line + 600
     discard_load = model.nominal_commit_cycle(op_cycle + 2 * WRITE_SPACING)
     train(case, discard_load - 90, ["S1"])
@@ -704,7 +727,7 @@ def time_wrap():
     expect(apply == discard_load, "time_wrap: load cycle moved")
     train(case, apply + 200, ["S1"])
     train(case, apply + 208, ["S2W"])
-    case.snapshot(apply + 400)
+    case.snapshot(apply + 400, (SNAP_TIMESTAMP,) + COUNTERS)
     case.lines = apply + 650
     result = case.build()
     classes_as_planned(case, result)
@@ -717,6 +740,9 @@ def time_wrap():
     expect([(op.b >> 4) & 0x1FF for op in status[:2]] == [1, 0], "time_wrap: ageing entries")
     expect(all(op.c == 0xFFFFFFFF for op in status), "time_wrap: status masked")
     expect(reads[SNAP_DISCARDED].b == 1 and reads[SNAP_DROP_FULL].b == 0, "time_wrap: counters")
+    after_load = reads[SNAP_TIMESTAMP]
+    expect(after_load.c & 0xFFFFFF00 == 0xFFFFFF00 and after_load.b >> 8 == 2,
+           f"time_wrap: timestamp after the backward load {after_load.b:#x}/{after_load.c:#x}")
     return case
 
 
@@ -759,6 +785,11 @@ def directed_front_end():
     end_edge = line
     line = unit(line, 12, (400, 250, 100), [(3, 30, 55)])
 
+    # A lone 42-count sample four samples ahead of an S1, 8 below the
+    # threshold, stays out of the S1's window sums.
+    below = line
+    line = unit(line, 3, (400, 250, 100), [(-4, 12, 42)])
+
     # review R1 again at hold 15
     hold = replace(config, hold=15)
     apply, _ = case.commit(case.configure(line, hold, (FRONT_END,)))
@@ -772,11 +803,13 @@ def directed_front_end():
     # for 10 samples. The baseline follows it up, so the channel then reads
     # about 94 and freezes. The pulse length limit (MAX_WIDTH 64) releases it
     # and candidates resume. A pulse during the frozen spell closes only when
-    # the channel lets go.
-    limit = replace(config, channel_threshold=20, max_width=64)
+    # the channel lets go. At hold 1 the sample that ends the release is
+    # still active, below the threshold but above zero, and the output stage
+    # must clear it in the sample after.
+    limit = replace(config, hold=1, channel_threshold=20, max_width=64)
     apply, _ = case.commit(case.configure(line, limit, (FRONT_END, MAX_WIDTH)))
     excursion = apply + 80
-    case.shape(excursion, [13], (-100,) * 10, jitter=0)
+    case.shape(excursion, [13, 18], (-100,) * 10, jitter=0)
     case.shape(excursion + 30, [2], (400,), jitter=0)
     resume = excursion + 200
     case.shape(resume, [7], (400, 250), jitter=0)
@@ -789,15 +822,31 @@ def directed_front_end():
     case.pulses.append((long_s1, "S1"))
     case.pulse(long_s1 + 100, "S2", [0, 1, 4, 5, 20, 21, 28, 29], shape=(150,) * 120)
     case.snapshot(long_s1 + 400)
-    case.lines = long_s1 + 650
+
+    # Core reset: the front ends restart on the reset configuration (K = 4,
+    # no channel hits) until the next commit, whatever was committed before.
+    # A dip on channels 4 to 7 right after the release pulls their baselines
+    # down, and an S1 on them soon after the commit shows how far they have
+    # recovered.
+    reset = long_s1 + 650
+    first = case.core_reset(reset)
+    case.shape(first + 1, [4, 5, 6, 7], (1500,) * 6, jitter=0)
+    after = replace(limit, k=4)
+    apply, _ = case.commit(case.configure(reset + 20, after, (FRONT_END,)))
+    recovery = apply + 30
+    case.shape(recovery, [4, 5, 6, 7], (400, 250), jitter=0)
+    case.pulses.append((recovery, "S1"))
+    case.pulse(recovery + 100, "S2", [16, 17, 18, 19, 24, 25, 26, 27], shape=(200,) * 40)
+    case.lines = recovery + 300
     result = case.build()
     classes_as_planned(case, result)
 
-    expect(len(result.records) == 11, f"directed_front_end: {len(result.records)} records")
+    expect(len(result.records) == 13, f"directed_front_end: {len(result.records)} records")
     inside, outside = record_for(result, window_in + 100), record_for(result, window_out + 100)
     expect(inside["s1_area"] - outside["s1_area"] in range(70, 91), "directed_front_end: window edge")
     expect(760 >= record_for(result, window_in - 150)["s1_area"] >= 740, "directed_front_end: R1")
     expect(760 >= record_for(result, end_edge + 100)["s1_area"] >= 740, "directed_front_end: end edge")
+    expect(760 >= record_for(result, below + 100)["s1_area"] >= 740, "directed_front_end: below threshold")
     long_record = record_for(result, long_s1 + 100)
     expect(long_record["s2_flags"] & 2 and long_record["s2_width"] == 64, "directed_front_end: LONG")
     return case
@@ -811,13 +860,23 @@ def directed_window():
                     drift_min=40, drift_max=120, max_width=1024)
     apply, _ = case.setup(config)
 
-    def pair(line, drift=80, s2_channels=None, s2_shape=(100,) * 100):
-        case.pulse(line, "S1", case.rng.sample(ALL_CHANNELS, 8), shape=(400, 400))
+    def pair(line, drift=80, s2_channels=None, s2_shape=(100,) * 100, s1_channel=None):
+        channels = case.rng.sample(ALL_CHANNELS, 8)
+        if s1_channel is not None and s1_channel not in channels:
+            channels[0] = s1_channel
+        case.pulse(line, "S1", channels, shape=(400, 400))
         channels = s2_channels or case.rng.sample(ALL_CHANNELS, 8)
         case.pulse(line + drift, "S2", channels, shape=s2_shape)
         return line + drift + len(s2_shape)
 
-    line = pair(apply + 150)
+    # A dip on channel 0 in the first samples after the release, with the
+    # input at rest from then on. The baseline follows the dip and creeps
+    # back to just below the input, so the first S1 on channel 0 reads one
+    # count less per sample than it would from a baseline that stood still.
+    first = model.first_sample_after_reset(0, 4)
+    case.hold_still(0, apply + 160)
+    case.shape(first + 1, [0], (1000,) * 6, jitter=0)
+    line = pair(apply + 150, s1_channel=0)
 
     # Review R9 with second design review, case 1: a commit changes L from 16 to 200
     # in the middle of a pulse. The pulse ends without a candidate and its
