@@ -18,4 +18,6 @@ Run    Commit      Stage         WNS (ns)   TNS (ns)    Hold      Overflow  DRC 
 P1     1a9e5f7     placement     -1.155     -139.6      -0.633    n/a       n/a    831,217     ``place_1.rst``
 P2     898953b     placement     -0.295     -3.9        -0.646    n/a       n/a    864,910     ``place_2.rst``
 P3     898953b     placement     -0.974     -76.9       -0.635    n/a       n/a    924,373     ``place_3_abc.rst``
+P4     65fb083     placement     -0.778     -7.9        -0.609    n/a       n/a    844,605     ``place_5.rst``
+P5     ee9d156     placement     -0.078     -0.87       -0.621    n/a       n/a    846,630     ``place_5.rst``
 =====  ==========  ============  =========  ==========  ========  ========  =====  ==========  ===========================
