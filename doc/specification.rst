@@ -434,3 +434,85 @@ Queue scan                             at least one entry per cycle
 Port to total-sum compare (``D``)      7 cycles
 Baseline update                        1 cycle
 =====================================  ================================
+
+7 Floorplan and clocking
+========================
+
+7.1 Outline
+-----------
+
+The outline follows from 52% starting utilization, taken as the
+synthesized standard-cell area with scan flops plus the macro area over the
+core area, and a 2:1 core. The flow derives it from each synthesis until the
+RTL is frozen. For the netlist of run P5 (runs folder):
+
+==================================  ==========================
+Quantity                            Value
+==================================  ==========================
+Standard-cell area with scan flops  846,630 um2
+Macro area (4 + 2 SRAMs)            571,428 um2
+Core at 52%                         2353.44 x 1164.24 um
+Die                                 2373.84 x 1186.92 um
+==================================  ==========================
+
+7.2 Macro rows and bands
+------------------------
+
+The macros stand in three rows in orientations R0 and MX only, so that
+every pin edge faces logic. They sit flush with the west and east core
+edges, which leaves a corridor at the centre for the region sums going north
+and the candidate records going south.
+
+=====================  ================================  ============  ===============
+Row (north to south)   Macros                            Orientation   y (um)
+=====================  ================================  ============  ===============
+A                      delay 0 (west), delay 1 (east)    R0            1038.6 - 1175.6
+band 1                 delay wrappers, running sums,                   819.4 - 1038.6
+                       pulse finder, classifier, APB
+B                      delay 2 (west), delay 3 (east)    MX            682.4 - 819.4
+gap                    no cells                                        672.4 - 682.4
+C                      queue 0 (west), queue 1 (east)    R0            553.6 - 672.4
+band 2                 front ends, summer, queue control,              11.3 - 553.6
+                       pairing, record output
+=====================  ================================  ============  ===============
+
+Rows B and C stand 10 um apart because both rows' Metal4 supply pins run
+to their top edges, which would short at a common seam. The corridor is
+947.8 um wide in rows A and B and 784.5 um in row C. Delay memories 0 and 2
+hold top-array regions and 1 and 3 bottom-array regions, so each array's
+region sums run up its own side.
+
+7.3 Pins
+--------
+
+The sample bus and the record port sit on the south edge in the
+concentrator's order (interfaces, section 1), from one committed ordered
+list. APB, ``core_rst_n`` and the test pins sit on the north edge.
+
+7.4 Power grid
+--------------
+
+The grid has Metal1 rails joined by via stacks to vertical TopMetal1
+straps, 6 um wide at a 75.6 um pitch, which are the block's supply pins.
+Metal5 straps, 2 um wide at a 20 um pitch, cross each SRAM's Metal4 supply
+pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!``) and join TopMetal1.
+TopMetal2 belongs to the chip and carries nothing of the block. Signals
+route on Metal2 to Metal5. The plan's horizontal Metal5 straps over the
+standard cells are left out: with the rails joined straight to TopMetal1 the
+grid generator stops on them (PDN-0179), and Metal5 stays free for signals
+between the macros. Whether the drop stays within 3% per rail is measured
+at sign-off.
+
+7.5 Clock trees
+---------------
+
+``core_clk`` enters at the south centre. The tree builder clusters at most
+8 sinks per leaf, the fanout limit of the cell library, with buffers every
+200 um on the trunk. The SRAM clock pins are taken off the tree before it is
+built and each is hung on its own buffer at the tap whose arrival comes
+nearest 0.65 ns ahead of the registers around the macro, within the plan's
+0.5 to 0.8 ns. The lead absorbs the macros' input hold (about 1.0 ns at the
+slow corner and 0.4 ns at the fast corner) and gives the read access more of
+the cycle. ``apb_pclk`` has its own small tree. The constraints are read
+again once the tree is built, so that the port budgets count from the mean
+clock arrival, and timing is repaired at both corners after that.

@@ -32,16 +32,23 @@ Run                      Content
 ``sustained_l255``       the same at L = 255
 ``core_reset``           core reset alone in mid-traffic, at its minimum length, in
                          each phase of the commit and snapshot handshakes, with an
-                         access in the first cycle after it ends
+                         access in the first cycle after it ends; exact LOST reads
+                         where the reset falls inside the APB keep check
 ``apb_reset``            APB reset alone, the same cases
 ``both_resets``          both resets together and overlapping
-``backpressure``         ``rec_ready`` low for 3,000 cycles during a candidate train
+``backpressure``         ``rec_ready`` low for 3,000 cycles during a candidate train,
+                         then a full ring with exact drops and an S2 inside an S1
+                         train
 ``directed_front_end``   one- and two-sample pulses at hold 0 and 15, window edges,
-                         a positive excursion that needs the pulse length limit
+                         a lone sample just under the threshold, a positive
+                         excursion that needs the pulse length limit, a core reset
+                         with front ends on the reset configuration
 ``directed_window``      commit of a new L mid-pulse, refill with nonzero region sums,
-                         pulses in the first allowed sample after the guard
+                         pulses in the first allowed sample after the guard, a dip
+                         right after reset that the baseline must follow
 ``time_wrap``            timestamp loaded near 2^32, S1 and S2 across the wrap, ageing,
-                         backward timestamp load, retirement under a long stall
+                         backward timestamp load with a carry across a byte,
+                         retirement under a long stall
 ``directed_apb``         out-of-range writes, writes during a commit, burst drops,
                          large S2 areas for the classifier widths
 =======================  ==============================================================
