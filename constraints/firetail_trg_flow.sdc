@@ -8,10 +8,11 @@ source constraints/firetail_trg_func.sdc
 # like any input and the shift paths get hold repair. Sign-off holds them per mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The test pins take the scan ports' share of the core period. An input
-# delay against apb_pclk as well would put them under the apb-to-core bound
-# of one core period at 8 ns of input delay, which no path meets.
+# The test pins are static in every mode: sign-off holds them by case
+# analysis in func and in shift. Here they are timed from the core clock with
+# no input delay, so that their buffer trees are built and repaired without
+# a budget that no mode has.
 set test_pins [get_ports {scan_en test_mode}]
 
-set_input_delay {*}$core_port_clock -max [expr {0.4 * [get_property [get_clocks core_clk] period]}] $test_pins
+set_input_delay {*}$core_port_clock -max 0.0 $test_pins
 set_input_delay {*}$core_port_clock -min 0.0 $test_pins
