@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
          VERILOG_INCLUDE_DIRS="$(abspath $(VERILOG_INCLUDE_DIRS))"
 
-.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio scan-shift xcheck model-check bench ci ci-place
+.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio scan-shift xcheck model-check bench signoff ci ci-place
 
 # ================================================================
 # Implementation
@@ -66,8 +66,10 @@ run_check = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 place-gate:
 	$(call run_check,flow/place_gate.tcl,place_gate)
 
+CHECK_STAGE ?= 3_place
+
 check-floorplan:
-	$(call run_check,scripts/check_floorplan.tcl,check_floorplan,CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb)
+	$(call run_check,scripts/check_floorplan.tcl,check_floorplan_$(CHECK_STAGE),CHECK_ODB=$(CURDIR)/$(RESULTS)/$(CHECK_STAGE).odb)
 
 # A deliberately broken copy of the placed database must fail the check
 check-floorplan-fault:
@@ -123,6 +125,23 @@ model-check:
 
 bench:
 	signoff run signoff/firetail_trg.toml --only lock,design,bench,mutants -j 8 --out build/signoff_bench
+
+# ================================================================
+# Sign-off
+# ================================================================
+
+# From a clean build to GDS, then the sign-off command and the project's
+# own checks. Every check runs, and the target fails if any failed.
+signoff: clean-flow
+	$(MAKE) gds
+	status=0; \
+	$(MAKE) clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=6_final || status=1; \
+	$(MAKE) power-ratio POWER_NETLIST=$(RESULTS)/6_final.v POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	signoff run signoff/firetail_trg.toml -j 8 || status=1; \
+	exit $$status
 
 # ================================================================
 # Continuous integration
