@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
          VERILOG_INCLUDE_DIRS="$(abspath $(VERILOG_INCLUDE_DIRS))"
 
-.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio scan-shift xcheck model-check bench signoff ci ci-place
+.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio scan-shift xcheck model-check bench feed-points signoff ci ci-place
 
 # ================================================================
 # Implementation
@@ -130,11 +130,20 @@ bench:
 # Sign-off
 # ================================================================
 
+# Supply feed points of the sign-off drop check, from a database's straps
+FEED_STAGE ?= 6_final
+
+feed-points:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/feed_points.tcl RUN_LOG_NAME_STEM=feed_points \
+	  FEED_ODB=$(CURDIR)/$(RESULTS)/$(FEED_STAGE).odb FEED_FILE=$(CURDIR)/signoff/feed_points.toml
+	git diff --exit-code -- signoff/feed_points.toml
+
 # From a clean build to GDS, then the sign-off command and the project's
 # own checks. Every check runs, and the target fails if any failed.
 signoff: clean-flow
 	$(MAKE) gds
 	status=0; \
+	$(MAKE) feed-points || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \

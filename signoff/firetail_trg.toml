@@ -2,7 +2,7 @@
 # firetail_trg.toml  Sign-off configuration of the block
 # ----------------------------------------------------------------
 
-include = "signoff/firetail_trg.limits.toml"
+include = ["signoff/firetail_trg.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------
