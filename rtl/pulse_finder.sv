@@ -42,8 +42,31 @@ module pulse_finder #(
 
   logic [REGIONS-1:0][23:0] running_sum;
 
+  // sum + aligned - delayed is reduced carry-save to two operands, and the
+  // plus one of the two's complement comes from the adder's second sum, so
+  // the update holds one carry chain.
   for (genvar r = 0; r < REGIONS; r++) begin : g_running
     logic [23:0] sum;
+    logic [23:0] operand_aligned;
+    logic [23:0] operand_delayed;
+    logic [23:0] partial_sum;
+    logic [23:0] partial_carry;
+    logic [23:0] unused_sum;
+    logic [23:0] sum_next;
+
+    assign operand_aligned = 24'(aligned_region[r]);
+    assign operand_delayed = ~24'(delayed_region[r]);
+    assign partial_sum     = sum ^ operand_aligned ^ operand_delayed;
+    assign partial_carry   = {(sum[22:0] & operand_aligned[22:0])
+                            | (sum[22:0] & operand_delayed[22:0])
+                            | (operand_aligned[22:0] & operand_delayed[22:0]), 1'b0};
+
+    prefix_adder #(.WIDTH(24)) u_update (
+      .a            (partial_sum),
+      .b            (partial_carry),
+      .sum          (unused_sum),
+      .sum_plus_one (sum_next)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
@@ -51,7 +74,7 @@ module pulse_finder #(
       else if (lookback_change)
         sum <= '0;
       else
-        sum <= sum + 24'(aligned_region[r]) - 24'(delayed_region[r]);
+        sum <= sum_next;
     end
 
     assign running_sum[r] = sum;
