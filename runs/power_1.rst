@@ -1,0 +1,57 @@
+.. ----------------------------------------------------------------
+.. power_1.rst  Power ratios on the synthesized netlist
+.. ----------------------------------------------------------------
+
+=================================================
+Power ratios on the synthesized netlist
+=================================================
+
+The power-ratio script (``make power-ratio``) simulated the bench's runs
+``idle``, ``partial`` and ``sustained_workload`` on the synthesized netlist of
+run P5 (commit ``ee9d156``) and computed standard-cell power in OpenSTA at
+the typical corner, with no parasitics, from 256 cycles after the last
+commit to the end of each run. The synthesized netlist still holds ABC's
+buffers, which the flow removes before placement. All three runs passed the
+bench on the netlist.
+
+=======================  ===========  ===========  ===========
+Figure                   idle         partial      sustained
+=======================  ===========  ===========  ===========
+Front ends (mW)          17.97        18.17        25.10
+Pulse finder (mW)        1.47         2.31         7.92
+Delay line (mW)          1.22         1.23         1.34
+Everything else (mW)     1.96         6.90         17.35
+Standard cells (mW)      22.62        28.61        51.71
+Ratio to sustained       0.44         0.55         1
+Limit                    0.20         0.40
+=======================  ===========  ===========  ===========
+
+Both ratios miss. Registers are 13.4 mW of the 22.6 mW at idle. The first
+synthesis of commit ``1a9e5f7`` gave 0.52 and 0.63. Removing the 384
+per-channel hit-level registers (commit ``f1bba19``), which ran at idle, and
+leaving ABC's buffers out of the count brought idle to 0.44.
+
+Cause
+=====
+
+The requirements keep the input register and the 20-bit baseline of every
+channel running at idle, because the baseline is updated on every sample.
+That is 1,024 scan flip-flops clocked in every cycle, and at idle the noise
+moves their low bits too. On the synthesized netlist of commit ``898953b``
+they drew 8.9 mW at idle (5.6 mW the baselines, 3.3 mW the input registers),
+17% of this sustained load by themselves, before the clock tree that drives them, the
+timestamp, the running sums, the delay pointers and the SRAM interface
+registers, which also run at idle. The front end's datapath already forms
+no difference, so noise around the baseline does not toggle its high bits.
+The remaining idle power is the clock and data of registers that the
+function keeps running, so the 20% idle target is not reachable by gating
+or datapath changes within the specification. The same registers hold the
+partial load above 40%.
+
+Open
+====
+
+Both ratios stand in ``signoff/pending`` with these figures until they are
+measured on the routed netlist with extracted parasitics. The figures are
+estimates: typical corner, typical SRAM models, zero-delay simulation with
+no glitches, and no clock tree.
