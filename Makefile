@@ -124,7 +124,7 @@ model-check:
 	git diff --exit-code --stat -- tests/cases
 
 bench:
-	signoff run signoff/firetail_trg.toml --only lock,design,bench,mutants -j 8 --out build/signoff_bench
+	signoff run signoff/firetail_trg.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_bench
 
 # ================================================================
 # Sign-off
