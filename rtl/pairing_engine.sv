@@ -421,7 +421,7 @@ module pairing_engine (
     found_s2              = 1'b0;
     gain                  = 2'd0;
 
-    // issue
+    // read issue
     if (read_grant) begin
       case (request_kind)
         KIND_FETCH: fetch_issued_next = 1'b1;
