@@ -105,6 +105,8 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Fillers go in after detailed routing, so that antenna diodes that the
+# router's repair adds still find room. No decap cells.
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
 
 # ================================================================
@@ -118,7 +120,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 # ================================================================
 
-export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/route_detail_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ================================================================
