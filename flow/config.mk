@@ -57,6 +57,10 @@ export FLOORPLAN_ROW_GAP     = 10.0
 export FLOORPLAN_MACRO_HALO  = 8.0
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan_outline.tcl
 
+# Outline frozen with the RTL: 308 rows give the 2:1 core that 52% starting
+# utilization gives for the frozen netlist (run R2)
+export FLOORPLAN_CORE_ROWS   = 308
+
 export MAKE_TRACKS   = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
