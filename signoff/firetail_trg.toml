@@ -85,3 +85,50 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# ----------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "accesses are 32-bit words and the byte offset is ignored (interfaces, section 1.2)"
+
+# ----------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.q", "u_core_reset.u_sync.sync_stage1"]
+reason = "asynchronous core reset, asserted at once and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["apb_presetn"]
+to     = ["u_apb_reset.u_sync.q", "u_apb_reset.u_sync.sync_stage1"]
+reason = "asynchronous APB reset, asserted at once and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bank.u_commit.request", "u_commit_core.acknowledge",
+          "u_apb_bank.u_snapshot.request", "u_snapshot_core.acknowledge"]
+reason = "levels of the four-phase commit and snapshot handshakes, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bank.asymmetry", "u_apb_bank.channel_threshold", "u_apb_bank.control_enable",
+          "u_apb_bank.control_load_time", "u_apb_bank.drift_max", "u_apb_bank.drift_min",
+          "u_apb_bank.end_threshold", "u_apb_bank.hold", "u_apb_bank.k", "u_apb_bank.lookback",
+          "u_apb_bank.max_width", "u_apb_bank.prompt", "u_apb_bank.ratio",
+          "u_apb_bank.start_threshold", "u_apb_bank.time_load"]
+reason = "configuration held stable while the commit request is high; the core's staging register loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot_core.hold"]
+reason = "snapshot held stable while the acknowledge is high; the APB side captures on the synchronized acknowledge"
