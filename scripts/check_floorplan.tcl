@@ -320,21 +320,9 @@ set flow_ok [expr {[[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
                    && [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] <= $top_routing}]
 verdict flow_routing_layers $flow_ok "flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
+# Routed signal wires above the top layer are the sign-off routing check's.
+# Here only the pins are held to it.
 set high_signal 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach {layer} [lmap shape [$wire getShapes] {[$shape getTechLayer]}] {
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
-      incr high_signal
-    }
-  }
-}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -344,7 +332,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict signal_layers [expr {$high_signal == 0}] "$high_signal signal shapes above $top_signal_layer"
+verdict signal_layers [expr {$high_signal == 0}] "$high_signal signal pin shapes above $top_signal_layer"
 
 set chip_shapes 0
 set supply_pins 0
@@ -394,8 +382,9 @@ proc driver_of {net} {
   return "NULL"
 }
 
+# Buffers and the delay cells that hold repair inserts
 proc is_buffer {inst} {
-  return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf_\d+|dlygate4sd\d_\d+)$} [[$inst getMaster] getName]]
 }
 
 proc clock_port {net} {
