@@ -8,16 +8,31 @@ Firetail-TRG runs
 
 Each row is one run of the flow on a committed state of the design. WNS
 and TNS are setup at the slow corner in mode ``func``, hold is the worst
-hold slack at the fast corner, overflow is the global router's, and area is
-the standard-cell area without macros. A run that decided something has its
-own record in this folder.
+hold slack of any corner, overflow is the global router's, DRC counts the
+router's violations, and area is the standard-cell area without macros
+(synthesized with scan flops for placement runs). Placement runs are timed
+with placement parasitics and ideal clocks before repair, R1 by the sign-off
+command on its extracted layout. Each run that decided something has a
+record in this folder, named in the last column by its title.
 
-=====  ==========  ============  =========  ==========  ========  ========  =====  ==========  ===========================
-Run    Commit      Stage         WNS (ns)   TNS (ns)    Hold      Overflow  DRC    Area (um2)  Record
-=====  ==========  ============  =========  ==========  ========  ========  =====  ==========  ===========================
-P1     1a9e5f7     placement     -1.155     -139.6      -0.633    n/a       n/a    831,217     ``place_1.rst``
-P2     898953b     placement     -0.295     -3.9        -0.646    n/a       n/a    864,910     ``place_2.rst``
-P3     898953b     placement     -0.974     -76.9       -0.635    n/a       n/a    924,373     ``place_3_abc.rst``
-P4     65fb083     placement     -0.778     -7.9        -0.609    n/a       n/a    844,605     ``place_5.rst``
-P5     ee9d156     placement     -0.078     -0.87       -0.621    n/a       n/a    846,630     ``place_5.rst``
-=====  ==========  ============  =========  ==========  ========  ========  =====  ==========  ===========================
+=====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
+Run    Commit      Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
+=====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
+P1     1a9e5f7     placement   -1.155     -139.6    -0.633    n/a       n/a    831,217     Run P1: first placement
+P2     898953b     placement   -0.295     -3.9      -0.646    n/a       n/a    864,910     Run P2: front-end timing changes
+P3     898953b     placement   -0.974     -76.9     -0.635    n/a       n/a    924,373     Run P3: ABC delay script at placement
+P4     65fb083     placement   -0.778     -7.9      -0.609    n/a       n/a    844,605     Runs P4 and P5
+P5     ee9d156     placement   -0.078     -0.87     -0.621    n/a       n/a    846,630     Runs P4 and P5
+R1     ee9d156     GDS         -0.132     -0.13     -0.287    0         0      1,042,340   Run R1: first full pass and sign-off
+=====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
+
+Two further records decide no run of their own: the choice of the region
+count, and the power ratios on the synthesized and routed netlists.
+
+Run R2, ``make signoff`` from a clean build at the frozen RTL (commit
+``dd3cf80``), gave the frozen netlist's size and outline (54,468 cells,
+848,281 um2, die 2373.84 x 1186.92 um). Freezing the outline in the flow
+settings made the flow restart it from the floorplan, and it did not reach
+GDS before these files were written.
+
+The layout picture ``layout.png`` is R1's GDS.

@@ -48,10 +48,32 @@ function keeps running, so the 20% idle target is not reachable by gating
 or datapath changes within the specification. The same registers hold the
 partial load above 40%.
 
+Routed netlist
+==============
+
+On the routed netlist of run R1 with its extracted parasitics the ratios
+are 0.43 idle and 0.59 partial. The clock tree now counts, and it is the
+largest share at idle.
+
+=======================  ===========  ===========  ===========
+Figure                   idle         partial      sustained
+=======================  ===========  ===========  ===========
+Clock tree, gates (mW)   15.20        21.21        33.97
+Front ends (mW)          12.20        12.36        17.84
+Everything else (mW)     4.77         10.35        22.72
+Standard cells (mW)      32.17        43.92        74.53
+Ratio to sustained       0.43         0.59         1
+=======================  ===========  ===========  ===========
+
+The library's fanout limit of 8 gives the core tree about 2,400 buffers,
+and at idle the whole tree down to the channel gates and the always-running
+registers switches. Gates higher in the tree over the front ends' output
+stages are the next step to try, but the registers that the function keeps
+running set a floor above 20% by themselves.
+
 Open
 ====
 
-Both ratios stand in ``signoff/pending`` with these figures until they are
-measured on the routed netlist with extracted parasitics. The figures are
-estimates: typical corner, typical SRAM models, zero-delay simulation with
-no glitches, and no clock tree.
+Both ratios stand in ``signoff/pending``. The figures are estimates at the
+typical corner with the typical SRAM models, from zero-delay simulation with
+no glitches.
