@@ -55,6 +55,11 @@ failed these::
     FAIL  structure    unread_input: apb_paddr[0], apb_paddr[1]
     FAIL  crossings    319 crossings with no [[crossing]] entry
 
+DRC had not finished when this record was written. The kit's deck found
+0 errors in the front-end, back-end, well and four of the six extra rule
+sets. The NWell and latch-up sets, which run on one core, were still
+running after 65 minutes, so DRC counts as not passed.
+
 Structure and crossings were configuration: the byte-offset bits are
 unread by design, and the resets and the two handshakes now have their
 schemes. Both pass with those entries on R1's database.
