@@ -128,7 +128,7 @@ committed.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of continuous integration; it runs `make ci` |
-| `make ci` | model self-test and case check, `signoff run --only lock,design,bench,mutants`, the four-state reset simulation, the flow through placement with its gate, `signoff run --early` on the placed database, the floorplan and scan check and its fault run |
+| `make ci` | model self-test and case check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement with its gate, `signoff run --early` on the placed database, the floorplan and scan check and its fault run |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow by stage into `build/flow` |
 | `make stage-<target>` | one ORFS stage on the saved databases, to restart from the stage that changed |
 | `make scan-shift` | flush of every scan chain on a database's netlist |
