@@ -56,9 +56,9 @@ failed these::
     FAIL  crossings    319 crossings with no [[crossing]] entry
 
 DRC had not finished when this record was written. The kit's deck found
-0 errors in the front-end, back-end, well and four of the six extra rule
-sets. The NWell and latch-up sets, which run on one core, were still
-running after 65 minutes, so DRC counts as not passed.
+0 errors in the front-end, back-end and well rule sets and in five of its
+six extra rule sets, the NWell set included. The latch-up set, which runs on
+one core, was still running after 80 minutes, so DRC counts as not passed.
 
 Structure and crossings were configuration: the byte-offset bits are
 unread by design, and the resets and the two handshakes now have their

@@ -48,7 +48,7 @@ layout. Its RTL is commit `ee9d156`, one change before the frozen RTL.
 | Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs on RTL; gatesim 24 of 24 on synthesized and final netlists | R1 |
 | Clock-pin slew at typical | <= 150 ps | 292 ps on 21 pins | R1 |
 | Slew, capacitance, fanout | library limits | 9, 26 and 3 pins over | R1 |
-| DRC, LVS | clean | LVS clean; DRC 0 errors in the rule sets that finished, NWell and latch-up sets unfinished | R1 |
+| DRC, LVS | clean | LVS clean; DRC 0 errors in every rule set that finished, latch-up set unfinished | R1 |
 | Placed cells (estimate) | about 32,000 | 54,468 | R2 synthesis |
 
 ## Status
@@ -96,9 +96,9 @@ Open (each stands in `signoff/pending` with its figure):
   function keeps running at idle set a floor above the idle limit (runs,
   power record).
 - DRC: the kit's deck found no error in the rule sets that finished on
-  R1's GDS. Its NWell and latch-up rule sets, which run on one core, had not
-  finished after 65 minutes when this was written, so the check is not
-  passed (R1).
+  R1's GDS, the NWell set included. Its latch-up rule set, which runs on one
+  core, had not finished after 80 minutes when this was written, so the
+  check is not passed (R1).
 - `make signoff` from a clean checkout has not completed at the frozen
   RTL, so `runs/signoff.csv` is not recorded yet.
 
