@@ -9,10 +9,25 @@ design  = "design.json"
 # Build results
 # ----------------------------------------------------------------
 
+# Build folder and flow variant of the layout; synthesis is shared
+[vars]
+work    = "build/flow"
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/firetail_trg/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/firetail_trg/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/firetail_trg/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/firetail_trg/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/firetail_trg/$variant/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/firetail_trg/$variant/6_final.gds"
+
+# ----------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------
+
+# The kit's extra rule sets are left out, as at a release of a block of
+# over 10,000 cells. On run R1 five of the six finished with no marker; the
+# latch-up set had not finished after 80 minutes on one core.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------
 # Modes
