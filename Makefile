@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
          VERILOG_INCLUDE_DIRS="$(abspath $(VERILOG_INCLUDE_DIRS))"
 
-.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio scan-shift xcheck model-check bench feed-points signoff ci ci-place
+.PHONY: synth floorplan place cts route final gds clean-flow place-gate check-floorplan check-floorplan-fault place-timing clock-report power-ratio scan-shift xcheck model-check bench feed-points signoff closure ci ci-place
 
 # ================================================================
 # Implementation
@@ -142,6 +142,9 @@ feed-points:
 # own checks. Every check runs, and the target fails if any failed.
 signoff: clean-flow
 	$(MAKE) gds
+	$(MAKE) closure
+
+closure:
 	status=0; \
 	$(MAKE) feed-points || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=6_final || status=1; \

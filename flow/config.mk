@@ -79,6 +79,12 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # ================================================================
 
 export PLACE_DENSITY         = 0.62
+
+# Routed wires loaded SRAM read-data pins up to 40% over the estimate of
+# placement (run R1), so electrical repair aims below the limits
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export SCAN_CHAINS_CORE      = 7
@@ -91,10 +97,24 @@ export SCAN_CHAINS_CORE      = 7
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 
+# The stock tree is all sg13g2_buf_16 (17 fF a pin) with dummy loads for
+# balance. sg13g2_buf_8 and no dummy loads took the tree's power from 32.4
+# to 18.5 mW at placement (slow corner, default activity), for 0.09 ns more
+# skew. CTS_ARGS replaces the flow's own arguments, so all are given here.
+export CTS_BUF_LIST = sg13g2_buf_8
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
+                      -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                      -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                      -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
+
 # SRAM clock pins leave the tree before it is built and come back on an
 # early tap, SRAM_CLOCK_LEAD ahead of the registers around each macro
 export PRE_CTS_TCL     = $(FLOW_DIR)/cts_pre.tcl
 export SRAM_CLOCK_LEAD = 0.65
+
+# Clock gates whose sinks span more than this (um, half perimeter) get a
+# buffer beside them, see cts_post.tcl
+export CLOCK_GATE_BUFFER_REACH = 50
 
 # Port budgets follow the built tree, so timing repair waits for the SDC to
 # be read again in the tree's own hook. The flow drops SDC_FILE by then.

@@ -35,6 +35,97 @@ proc mean {values} {
 }
 
 # ================================================================
+# Clock-gate outputs and root fanout
+# ================================================================
+
+# The tree builder hangs each gated clock's root buffer at its sinks'
+# centre, so a clock gate far from its sinks drives that wire alone. In run
+# R1 such a gate (sg13g2_slgcp_1) drove 135 fF: 0.77 ns and 0.85 ns of slew,
+# which made its branch 1 ns late. A buffer beside each such gate drives the
+# wire instead.
+set gate_buffer_cell [[ord::get_db] findMaster sg13g2_buf_8]
+set gate_reach       [expr {$::env(CLOCK_GATE_BUFFER_REACH) * $dbu}]
+set index            0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set box [$gated getTermBBox]
+  if {[$box dx] + [$box dy] <= $gate_reach} {
+    continue
+  }
+  set net    [odb::dbNet_create $block clock_gate_net_$index]
+  set buffer [odb::dbInst_create $block $gate_buffer_cell clock_gate_buffer_$index]
+  $net setSigType CLOCK
+  [$inst findITerm GCLK] disconnect
+  [$inst findITerm GCLK] connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $gated
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock gate [$inst getName]: buffered, sinks [expr {([$box dx] + [$box dy]) / $dbu}] um apart"
+  incr index
+}
+
+# The kit's fanout limit of 8 binds the tree's own buffers too. Small gated
+# trees came out with one root buffer for 16 or 32 sinks: twin buffers from
+# the same input take the sinks in groups of 8 along the longer side.
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm X]]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set box  [$output getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? "x" : "y"}]
+  set sorted {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend sorted [list [expr {$axis eq "x" ? $x : $y}] $x $y $iterm]
+  }
+  set sorted [lsort -integer -index 0 $sorted]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+
+  for {set group 1} {$group < $groups} {incr group} {
+    set moved [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set net   [odb::dbNet_create $block clock_twin_net_$index]
+    set twin  [odb::dbInst_create $block [$inst getMaster] clock_twin_buffer_$index]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign $load key x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock buffer [$inst getName]: [llength $loads] sinks in $groups groups"
+}
+
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+
+# ================================================================
 # Taps on the core_clk trunk
 # ================================================================
 
