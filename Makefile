@@ -5,9 +5,10 @@
 PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 WORK      := build/flow
-RESULTS   := $(WORK)/results/ihp-sg13g2/firetail_trg/base
-LOGS      := $(WORK)/logs/ihp-sg13g2/firetail_trg/base
-REPORTS   := $(WORK)/reports/ihp-sg13g2/firetail_trg/base
+VARIANT   ?= base
+RESULTS   := $(WORK)/results/ihp-sg13g2/firetail_trg/$(VARIANT)
+LOGS      := $(WORK)/logs/ihp-sg13g2/firetail_trg/$(VARIANT)
+REPORTS   := $(WORK)/reports/ihp-sg13g2/firetail_trg/$(VARIANT)
 
 design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"] or []))')
 
@@ -18,6 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          FLOW_HOME=$(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          WORK_HOME=$(CURDIR)/$(WORK) \
+         FLOW_VARIANT=$(VARIANT) \
          VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
          VERILOG_INCLUDE_DIRS="$(abspath $(VERILOG_INCLUDE_DIRS))"
 
@@ -56,6 +58,8 @@ stage-%:
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
+
+include flow/eco.mk
 
 # ================================================================
 # Checks
@@ -138,21 +142,26 @@ feed-points:
 	  FEED_ODB=$(CURDIR)/$(RESULTS)/$(FEED_STAGE).odb FEED_FILE=$(CURDIR)/signoff/feed_points.toml
 	git diff --exit-code -- signoff/feed_points.toml
 
-# From a clean build to GDS, then the sign-off command and the project's
-# own checks. Every check runs, and the target fails if any failed.
+# From a clean build to GDS, then the ECO stage on the routed block, the
+# sign-off command and the project's own checks on its result. Every check
+# runs, the target fails if any failed, and the sign-off figures are
+# recorded in runs/signoff.csv.
 signoff: clean-flow
 	$(MAKE) gds
 	$(MAKE) closure
 
+FINAL := $(WORK)/results/ihp-sg13g2/firetail_trg/$(ECO_VARIANT)
+
 closure:
+	$(MAKE) eco
 	status=0; \
-	$(MAKE) feed-points || status=1; \
-	$(MAKE) clock-report CLOCK_STAGE=6_final || status=1; \
-	$(MAKE) scan-shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) feed-points VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) clock-report VARIANT=$(ECO_VARIANT) CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(FINAL)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) check-floorplan CHECK_STAGE=6_final || status=1; \
-	$(MAKE) power-ratio POWER_NETLIST=$(RESULTS)/6_final.v POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
-	signoff run signoff/firetail_trg.toml -j 8 || status=1; \
+	$(MAKE) check-floorplan VARIANT=$(ECO_VARIANT) CHECK_STAGE=6_final || status=1; \
+	$(MAKE) power-ratio POWER_NETLIST=$(FINAL)/6_final.v POWER_SPEF=$(FINAL)/6_final.spef || status=1; \
+	signoff run signoff/firetail_trg.toml -j 8 -D variant=$(ECO_VARIANT) --record || status=1; \
 	exit $$status
 
 # ================================================================

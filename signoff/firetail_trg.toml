@@ -9,10 +9,11 @@ design  = "design.json"
 # Build results
 # ----------------------------------------------------------------
 
-# Build folder and flow variant of the layout; synthesis is shared
+# Build folder and flow variant of the layout: the ECO stage's result on
+# the flow's synthesized netlist
 [vars]
 work    = "build/flow"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$work/results/ihp-sg13g2/firetail_trg/base/1_2_yosys.v"

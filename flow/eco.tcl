@@ -1,0 +1,410 @@
+# ----------------------------------------------------------------
+# eco.tcl  Clock, electrical and hold repair on the routed block
+# ----------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set block_start [clock seconds]
+set step_start  $block_start
+
+# Elapsed time of each step, in the log
+proc step_done {name} {
+  set now [clock seconds]
+  puts [format "ECO step %-22s %5d s  (total %5d s)" $name \
+    [expr {$now - $::step_start}] [expr {$now - $::block_start}]]
+  set ::step_start $now
+}
+
+# ================================================================
+# Source database
+# ================================================================
+
+read_db  $::env(ECO_SOURCE_ODB)
+read_sdc $::env(ECO_SOURCE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set slow  [sta::find_scene slow]
+
+# An ECO on a database that is not fully routed would leave its open nets
+# to this stage's router and hide them in the figures, so it stops here.
+if {![design_is_routed -verbose]} {
+  utl::error FLW 1 "ECO source $::env(ECO_SOURCE_ODB) is not fully routed"
+}
+
+# ================================================================
+# Procedures
+# ================================================================
+
+# Extraction with the platform's rules, read for both corners
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/eco_$name.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+# Register clock pins above a slew, at the slow corner
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  return $pins
+}
+
+# Load of a net at the slow corner, in fF
+proc net_cap {net} {
+  return [expr {[[sta::find_net [$net getName]] capacitance $::slow max] * 1e15}]
+}
+
+# Slack per corner, electrical violators and clock-pin slew
+proc figures {label} {
+  set result {}
+  foreach scene {slow fast} {
+    foreach {delay check} {max setup min hold} {
+      set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $delay]]
+      set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]]
+      puts [format "ECO %-6s %-4s %-5s  wns %8.3f  tns %9.3f" $label $scene $check $wns $tns]
+      dict set result $scene.$check $wns
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set worst 0.0
+  set over  0
+  foreach item [slow_clock_pins 0.0] {
+    set slew  [lindex $item 1]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $::clock_slew_limit} {
+      incr over
+    }
+  }
+  dict set result slew   [sta::max_slew_violation_count]
+  dict set result cap    [sta::max_capacitance_violation_count]
+  dict set result fanout [sta::max_fanout_violation_count]
+  dict set result clock  $over
+  puts [format "ECO %-6s violators  slew %d  cap %d  fanout %d  clock pins over %.0f ps %d (worst %.0f ps)" \
+    $label [dict get $result slew] [dict get $result cap] [dict get $result fanout] \
+    [expr {$::clock_slew_limit * 1e3}] [dict get $result clock] [expr {$worst * 1e3}]]
+  return $result
+}
+
+# Loads of a net other than its driver and antenna diodes
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A second buffer of the driver's own kind, driven from the same net, takes
+# the half of the loads that lies farthest from the driver. A clone rather
+# than a buffer in series keeps both halves at the same insertion delay.
+proc split_loads {driver reason} {
+  set net   [[$driver findITerm X] getNet]
+  set input [[$driver findITerm A] getNet]
+  set loads [net_loads $net]
+  if {[llength [net_loads $input]] >= 8} {
+    puts [format "ECO split %-60s left, its parent net %s has 8 loads" [$net getName] [$input getName]]
+    return
+  }
+  lassign [$driver getLocation] driver_x driver_y
+
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+    set axis 1
+    set origin $driver_x
+  } else {
+    set axis 2
+    set origin $driver_y
+  }
+  set ranked {}
+  foreach iterm $loads {
+    lappend ranked [list [expr {abs([lindex [$iterm getAvgXY] $axis] - $origin)}] $iterm]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set moved  [lmap item [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $item 1}]
+
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $moved]}]
+  set y [expr {$y / [llength $moved]}]
+
+  set name  eco_split_[incr ::split_count]
+  set clone [odb::dbInst_create $::block [$driver getMaster] ${name}_buffer]
+  set split [odb::dbNet_create $::block ${name}_clock]
+  $split setSigType CLOCK
+  [$clone findITerm A] connect $input
+  [$clone findITerm X] connect $split
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $split
+  }
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  puts [format "ECO split %-60s %2d loads, %2d moved to %s (%s)" \
+    [$net getName] [llength $loads] [llength $moved] [$clone getName] $reason]
+}
+
+# ================================================================
+# Figures before
+# ================================================================
+
+set clock_slew_limit 0.130
+extract source
+set before [figures before]
+step_done "extract, report"
+
+# ================================================================
+# Edit start
+# ================================================================
+
+remove_fillers
+
+# Edited nets get placement estimates, and every other net keeps its
+# extracted parasitics
+est::set_parasitics_src placement
+step_done "edit start"
+
+# ================================================================
+# Clock-gate outputs
+# ================================================================
+
+# A clock gate is a weak driver: on a long GCLK net its own delay and slew
+# make the whole gated branch late. A buffer beside the gate drives the net.
+set gate_load_limit 40.0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net  [[$inst findITerm GCLK] getNet]
+  set load [net_cap $net]
+  if {$load <= $gate_load_limit} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+    -buffer_name eco_gate_buffer -net_name eco_gate_clock]
+  set buffer [sta::sta_to_db_inst $buffer]
+  [[$buffer findITerm A] getNet] setSigType CLOCK
+  puts [format "ECO gate  %-60s GCLK load %6.1f fF, driven by %s" [$inst getName] $load [$buffer getName]]
+}
+step_done "clock-gate outputs"
+
+# ================================================================
+# Clock fanout
+# ================================================================
+
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set fanout [llength [net_loads $net]]
+  if {$fanout > 8} {
+    split_loads [$driver getInst] "fanout $fanout"
+  }
+}
+step_done "clock fanout"
+
+# ================================================================
+# Clock-pin slew
+# ================================================================
+
+# Leaf nets with a slow sink get a buffer_16 driver first, then a split
+# where the loads are spread, or a repeater halfway where they sit together
+# (an SRAM's two clock pins at the end of a long wire)
+for {set round 1} {$round <= 3} {incr round} {
+  set slow_nets {}
+  foreach item [slow_clock_pins $clock_slew_limit] {
+    lassign $item pin slew
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {![dict exists $slow_nets [$net getId]] || [dict get $slow_nets [$net getId]] < $slew} {
+      dict set slow_nets [$net getId] $slew
+    }
+  }
+  if {[dict size $slow_nets] == 0} {
+    break
+  }
+  dict for {id slew} $slow_nets {
+    set net    [odb::dbNet_getNet $block $id]
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set loads  [net_loads $net]
+    set reason [format "round %d, sink slew %.0f ps" $round [expr {$slew * 1e3}]]
+    if {![string match sg13g2_buf_* $master]} {
+      puts [format "ECO slew  %-60s %s, driver %s left as it is" [$net getName] $reason $master]
+    } elseif {$master ne "sg13g2_buf_16"} {
+      replace_cell [sta::find_instance [$driver getName]] sg13g2_buf_16
+      puts [format "ECO slew  %-60s %s, %s now sg13g2_buf_16" [$net getName] $reason [$driver getName]]
+    } elseif {[llength $loads] > 2} {
+      split_loads $driver $reason
+    } else {
+      # Diodes that antenna repair hung on the old route would pull the new
+      # wire back along it. They go, and antenna repair after routing adds
+      # what the new route needs.
+      foreach iterm [$net getITerms] {
+        if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      lassign [$driver getLocation] x y
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        set x [expr {$x + ($load_x - $x) / (2.0 * [llength $loads])}]
+        set y [expr {$y + ($load_y - $y) / (2.0 * [llength $loads])}]
+      }
+      set buffer [insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_16 \
+        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+        -buffer_name eco_clock_repeater -net_name eco_clock_repeat]
+      set buffer [sta::sta_to_db_inst $buffer]
+      [[$buffer findITerm A] getNet] setSigType CLOCK
+      puts [format "ECO slew  %-60s %s, repeater %s halfway" [$net getName] $reason [$buffer getName]]
+    }
+  }
+}
+step_done "clock-pin slew"
+
+# ================================================================
+# Electrical repair
+# ================================================================
+
+# OpenSTA should read the SRAMs' bus-level max_capacitance. An SRAM output
+# over the specification's limit that its check does not list gets the
+# limit set on the pin, so that the repair below sees it.
+set sram_cap_limit 64.0
+set sram_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend sram_outputs $iterm
+    }
+  }
+}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set listed [sta::redirect_string_end]
+set over    0
+set missing 0
+foreach iterm $sram_outputs {
+  if {[net_cap [$iterm getNet]] <= $sram_cap_limit} {
+    continue
+  }
+  incr over
+  set pin [sta::find_pin [$iterm getName]]
+  if {[string first "[get_full_name $pin] " $listed] < 0} {
+    set_max_capacitance [expr {$sram_cap_limit / 1e3}] $pin
+    incr missing
+  }
+}
+puts "ECO sram  $over outputs over $sram_cap_limit fF, $missing of them without the limit in OpenSTA"
+
+# The flow's extraction reads these nets about a tenth lighter than
+# sign-off's, so every SRAM output above 75% of its limit gets a buffer
+# at the pin. The resizer leaves nets that a macro drives.
+set sram_margin 0.75
+foreach iterm $sram_outputs {
+  set net  [$iterm getNet]
+  set load [net_cap $net]
+  if {$load <= $sram_margin * $sram_cap_limit} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+    set y [expr {[$box yMin] - 2000}]
+  } else {
+    set y [expr {[$box yMax] + 2000}]
+  }
+  set buffer [insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+    -buffer_name eco_sram_buffer -net_name eco_sram_out]
+  puts [format "ECO sram  %-60s load %5.1f fF, buffered by %s" \
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $load [[sta::sta_to_db_inst $buffer] getName]]
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+step_done "electrical repair"
+
+# ================================================================
+# Timing repair
+# ================================================================
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -verbose
+
+# Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the pin
+# where the setup slack can pay for it
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_count 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin slack_max] < 1.0} {
+    puts "ECO hold  [get_full_name $pin] left, setup slack [get_property $pin slack_max]"
+    continue
+  }
+  insert_buffer -load_pins $pin -buffer_cell $delay_cell \
+    -buffer_name eco_hold_delay -net_name eco_hold
+  incr delay_count
+  puts "ECO hold  [get_full_name $pin] delay cell added"
+}
+step_done "timing repair"
+
+# ================================================================
+# Legalization
+# ================================================================
+
+# Every wire is routed again below, so legalization may move any cell; new
+# cells then stay where the edits put them
+detailed_placement
+check_placement -verbose
+step_done "legalization"
+
+# ================================================================
+# Global route
+# ================================================================
+
+# The detailed router reads back wires of the flow's own router as
+# non-orthogonal (DRT-1010) and stops, so no wire is kept. The flow's route
+# stage then routes the whole block from these guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set edited [figures edited]
+step_done "global route"
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+file copy -force $::env(ECO_SOURCE_SDC) $::env(RESULTS_DIR)/5_1_grt.sdc
+puts [format "ECO block time %d s" [expr {[clock seconds] - $block_start}]]
