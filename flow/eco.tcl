@@ -355,8 +355,11 @@ step_done "electrical repair"
 # Timing repair
 # ================================================================
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -verbose
+# Sign-off times with on-chip variation and its own extraction, and read
+# run R1 0.26 ns worse in setup and 0.08 ns worse in hold than this
+# session's figures, so both repairs aim above zero
+repair_timing -hold -hold_margin 0.10 -verbose
+repair_timing -setup -setup_margin 0.15 -verbose
 
 # Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the pin
 # where the setup slack can pay for it
