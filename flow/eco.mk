@@ -18,7 +18,14 @@ eco: eco-round
 	$(ECO_ORFS) do-gds
 	$(PYTHON_EXE) flow/final_picture.py $(ECO_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(WORK)/layout.png
 
+# The round repairs against the parasitics that the sign-off command
+# extracts from the source database, at both corners
+ECO_SPEF_DIR := $(WORK)/signoff_base/parasitics
+
 eco-round:
+	signoff run signoff/firetail_trg.toml --only parasitics -D work=$(WORK) -D variant=base \
+	  -j 4 --out $(WORK)/signoff_base
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_0_eco \
 	  ECO_SOURCE_ODB=$(abspath $(ECO_SOURCE))/6_final.odb \
-	  ECO_SOURCE_SDC=$(abspath $(ECO_SOURCE))/6_final.sdc
+	  ECO_SOURCE_SDC=$(abspath $(ECO_SOURCE))/6_final.sdc \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))

@@ -38,14 +38,11 @@ if {![design_is_routed -verbose]} {
 # Procedures
 # ================================================================
 
-# Extraction with the platform's rules, read for both corners
-define_process_corner -ext_model_index 0 X
-
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/eco_$name.spef
-  write_spef $spef
-  read_spef $spef
+# Parasitics that the sign-off command extracted from the same database,
+# one file a corner, so that repair sees the delays that sign-off judges
+proc read_signoff_parasitics {} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 }
 
 # Register clock pins above a slew, at the slow corner
@@ -168,9 +165,9 @@ proc split_loads {driver reason} {
 # ================================================================
 
 set clock_slew_limit 0.130
-extract source
+read_signoff_parasitics
 set before [figures before]
-step_done "extract, report"
+step_done "parasitics, report"
 
 # ================================================================
 # Edit start
@@ -324,10 +321,10 @@ foreach iterm $sram_outputs {
 }
 puts "ECO sram  $over outputs over $sram_cap_limit fF, $missing of them without the limit in OpenSTA"
 
-# The flow's extraction reads these nets about a tenth lighter than
-# sign-off's, so every SRAM output above 75% of its limit gets a buffer
-# at the pin. The resizer leaves nets that a macro drives.
-set sram_margin 0.75
+# The block is routed again after the edits, so every SRAM output above 80%
+# of its limit gets a buffer at the pin. The resizer leaves nets that a
+# macro drives.
+set sram_margin 0.80
 foreach iterm $sram_outputs {
   set net  [$iterm getNet]
   set load [net_cap $net]
@@ -355,11 +352,10 @@ step_done "electrical repair"
 # Timing repair
 # ================================================================
 
-# Sign-off times with on-chip variation and its own extraction, and read
-# run R1 0.26 ns worse in setup and 0.08 ns worse in hold than this
-# session's figures, so both repairs aim above zero
-repair_timing -hold -hold_margin 0.10 -verbose
-repair_timing -setup -setup_margin 0.15 -verbose
+# Edited nets carry placement estimates, which read lighter than routed
+# wires, so both repairs aim a little above zero
+repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.05 -verbose
 
 # Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the pin
 # where the setup slack can pay for it
