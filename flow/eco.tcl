@@ -400,6 +400,13 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
+# Antennas are repaired on the global routes, as in the flow's own stage.
+# Left to the detailed router's repair, 37 of them on run R1's block
+# crashed it (signal 11 in RepairAntennas::setDiodeLoc).
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
 estimate_parasitics -global_routing
 set edited [figures edited]
 step_done "global route"
