@@ -72,13 +72,17 @@ place-gate:
 
 CHECK_STAGE ?= 3_place
 
+# The starting utilization comes from the synthesized database, which only
+# the base variant holds
+CHECK_SYNTH_ODB = $(CURDIR)/$(WORK)/results/ihp-sg13g2/firetail_trg/base/1_synth.odb
+
 check-floorplan:
-	$(call run_check,scripts/check_floorplan.tcl,check_floorplan_$(CHECK_STAGE),CHECK_ODB=$(CURDIR)/$(RESULTS)/$(CHECK_STAGE).odb)
+	$(call run_check,scripts/check_floorplan.tcl,check_floorplan_$(CHECK_STAGE),CHECK_ODB=$(CURDIR)/$(RESULTS)/$(CHECK_STAGE).odb CHECK_SYNTH_ODB=$(CHECK_SYNTH_ODB))
 
 # A deliberately broken copy of the placed database must fail the check
 check-floorplan-fault:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_fault.tcl RUN_LOG_NAME_STEM=floorplan_fault
-	! $(call run_check,scripts/check_floorplan.tcl,check_floorplan_fault,CHECK_ODB=$(CURDIR)/$(WORK)/floorplan_fault.odb)
+	! $(call run_check,scripts/check_floorplan.tcl,check_floorplan_fault,CHECK_ODB=$(CURDIR)/$(WORK)/floorplan_fault.odb CHECK_SYNTH_ODB=$(CHECK_SYNTH_ODB))
 	grep -q '^FAIL  macro_.*delay.2.' $(LOGS)/check_floorplan_fault.log
 	grep -q '^FAIL  row_gap_b_c' $(LOGS)/check_floorplan_fault.log
 	grep -q '^FAIL  south_order' $(LOGS)/check_floorplan_fault.log

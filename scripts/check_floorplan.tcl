@@ -58,7 +58,7 @@ verdict outline_aspect [expr {abs($aspect - $target_aspect) < 0.005}] \
 # buffers that the floorplan removes, flip-flops at their scan twins' area,
 # and macros, over the placed core
 set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
+odb::read_db $synth_db $::env(CHECK_SYNTH_ODB)
 set start_area 0.0
 foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
