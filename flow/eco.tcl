@@ -321,10 +321,10 @@ foreach iterm $sram_outputs {
 }
 puts "ECO sram  $over outputs over $sram_cap_limit fF, $missing of them without the limit in OpenSTA"
 
-# The block is routed again after the edits, so every SRAM output above 80%
-# of its limit gets a buffer at the pin. The resizer leaves nets that a
-# macro drives.
-set sram_margin 0.80
+# The block is routed again after the edits, so every SRAM output above 70%
+# of its limit gets a buffer at the pin (run R4 left one at 67 fF from 80%).
+# The resizer leaves nets that a macro drives.
+set sram_margin 0.70
 foreach iterm $sram_outputs {
   set net  [$iterm getNet]
   set load [net_cap $net]
@@ -345,17 +345,20 @@ foreach iterm $sram_outputs {
     "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $load [[sta::sta_to_db_inst $buffer] getName]]
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+# Rerouting took an SRAM data input from within its limit to 24% over it
+# in run R4, so the repair aims a fifth below the limits
+repair_design -slew_margin 20 -cap_margin 20
 step_done "electrical repair"
 
 # ================================================================
 # Timing repair
 # ================================================================
 
-# Edited nets carry placement estimates, which read lighter than routed
-# wires, so both repairs aim a little above zero
+# Edited nets carry placement estimates, and the block is routed again. In
+# run R4 the running-sum path came out 0.17 ns below this repair's figure,
+# so setup aims 0.2 ns above zero.
 repair_timing -hold -hold_margin 0.05 -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.20 -verbose
 
 # Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the pin
 # where the setup slack can pay for it
