@@ -321,10 +321,11 @@ foreach iterm $sram_outputs {
 }
 puts "ECO sram  $over outputs over $sram_cap_limit fF, $missing of them without the limit in OpenSTA"
 
-# The block is routed again after the edits, so every SRAM output above 70%
-# of its limit gets a buffer at the pin (run R4 left one at 67 fF from 80%).
+# The block is routed again after the edits, so every SRAM output above 60%
+# of its limit gets a buffer at the pin (runs R4 and R5 left one each at
+# 67 and 68 fF, from 80% and 70%).
 # The resizer leaves nets that a macro drives.
-set sram_margin 0.70
+set sram_margin 0.60
 foreach iterm $sram_outputs {
   set net  [$iterm getNet]
   set load [net_cap $net]
@@ -346,13 +347,40 @@ foreach iterm $sram_outputs {
 }
 
 # Rerouting took an SRAM data input from within its limit to 24% over it
-# in run R4, so the repair aims a fifth below the limits
-repair_design -slew_margin 20 -cap_margin 20
+# in run R4, and to 3% over from a 20% margin in run R5
+repair_design -slew_margin 30 -cap_margin 30
 step_done "electrical repair"
 
 # ================================================================
 # Timing repair
 # ================================================================
+
+# Run R4's worst path crossed the die on a scan flop's Q and a hold buffer,
+# both of the smallest size, at 1.2 and 1.5 ns of slew, and run R5's on
+# the same pair. Such nets move when the block is routed again, so weak
+# drivers of heavy nets within 1 ns of setup slack go up a size before the
+# timing repair below.
+set stronger {sg13g2_buf_1 {X sg13g2_buf_4} sg13g2_buf_2 {X sg13g2_buf_4} sg13g2_sdfrbpq_1 {Q sg13g2_sdfrbpq_2}}
+set upsized  {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $stronger $master]} {
+    continue
+  }
+  lassign [dict get $stronger $master] output bigger
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set load [net_cap $net]
+  set pin  [get_pins [$inst getName]/$output]
+  if {$load < 60.0 || [get_property $pin slack_max] > 1.0} {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] $bigger
+  dict set upsized [$inst getName] 1
+  puts [format "ECO weak  %-60s %-18s %6.1f fF, now %s" [$inst getName] $master $load $bigger]
+}
 
 # Edited nets carry placement estimates, and the block is routed again. In
 # run R4 the running-sum path came out 0.17 ns below this repair's figure,

@@ -24,6 +24,11 @@ P3     898953b     placement   -0.974     -76.9     -0.635    n/a       n/a    9
 P4     65fb083     placement   -0.778     -7.9      -0.609    n/a       n/a    844,605     Runs P4 and P5
 P5     ee9d156     placement   -0.078     -0.87     -0.621    n/a       n/a    846,630     Runs P4 and P5
 R1     ee9d156     GDS         -0.132     -0.13     -0.287    0         0      1,042,340   Run R1: first full pass and sign-off
+R3     2470a1f     global rt.  n/a        n/a       n/a       n/a       n/a    n/a         Runs R3 to R5
+T1     R3 place    clock tree  -0.007     -0.01     +0.050    n/a       n/a    n/a         Runs T1 and T2: clock-tree trials
+T2     R3 place    clock tree  -0.016     -0.02     +0.047    n/a       n/a    n/a         Runs T1 and T2: clock-tree trials
+R4     40bf572     GDS, ECO    -0.098     -0.18     +0.032    0         0      978,907     Runs R3 to R5
+R5     @R5COMMIT@     GDS, ECO    @R5WNS@     @R5TNS@     @R5HOLD@    0         0      @R5AREA@     Runs R3 to R5
 =====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
 
 Two further records decide no run of their own: the choice of the region
@@ -33,6 +38,10 @@ Run R2, ``make signoff`` from a clean build at the frozen RTL (commit
 ``dd3cf80``), gave the frozen netlist's size and outline (54,468 cells,
 848,281 um2, die 2373.84 x 1186.92 um). Freezing the outline in the flow
 settings made the flow restart it from the floorplan, and it did not reach
-GDS before these files were written.
+GDS. Run R3 was stopped in global routing (see its record). T1 and T2 are
+clock-tree trials on R3's placement, timed after the tree's own repair with
+placement parasitics. R4 and R5 are timed by the sign-off command on the
+ECO stage's result; their commit is the one of the closure step.
 
-The layout picture ``layout.png`` is R1's GDS.
+The sign-off figures of the latest full run are in ``signoff.csv``, written
+by ``signoff run --record``. The layout picture ``layout.png`` is R5's GDS.
