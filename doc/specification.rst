@@ -508,7 +508,11 @@ at sign-off.
 
 ``core_clk`` enters at the south centre. The tree builder clusters at most
 8 sinks per leaf, the fanout limit of the cell library, with buffers every
-200 um on the trunk. The SRAM clock pins are taken off the tree before it is
+200 um on the trunk. The tree is built of ``sg13g2_buf_8`` alone and
+without dummy loads, which halves its power against the library's largest
+buffer. A clock gate whose sinks lie far apart gets a buffer beside it to
+drive its tree's root, and a root buffer with more than 8 sinks gets twins
+that share them. The SRAM clock pins are taken off the tree before it is
 built and each is hung on its own buffer at the tap whose arrival comes
 nearest 0.65 ns ahead of the registers around the macro, within the plan's
 0.5 to 0.8 ns. The lead absorbs the macros' input hold (about 1.0 ns at the
@@ -516,3 +520,16 @@ slow corner and 0.4 ns at the fast corner) and gives the read access more of
 the cycle. ``apb_pclk`` has its own small tree. The constraints are read
 again once the tree is built, so that the port budgets count from the mean
 clock arrival, and timing is repaired at both corners after that.
+
+7.6 ECO stage
+-------------
+
+A last stage works on the routed block with its extracted parasitics. It
+buffers long clock-gate outputs, splits clock nets over the fanout limit,
+strengthens or splits leaf clock nets with slow sinks, buffers SRAM read
+outputs whose load comes near their 64 fF limit, repairs slew, capacitance
+and fanout, raises weak drivers of heavy nets near the critical paths, then
+repairs hold and setup at both corners. It times with the parasitics that
+the sign-off command extracts from the routed block. The block is then routed
+again from new global routes, filled and streamed. Its result is the
+signed-off layout.

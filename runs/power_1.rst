@@ -71,6 +71,25 @@ registers switches. Gates higher in the tree over the front ends' output
 stages are the next step to try, but the registers that the function keeps
 running set a floor above 20% by themselves.
 
+Run R6
+======
+
+On the routed netlist of run R6 (``sg13g2_buf_8`` tree without dummy loads,
+ECO stage), with its extracted parasitics:
+
+=======================  ===========  ===========  ===========
+Figure                   idle         partial      sustained
+=======================  ===========  ===========  ===========
+Clock group (mW)         9.53         13.09        20.73
+Registers (mW)           11.24        15.99        28.61
+Standard cells (mW)      25.45        34.26        59.41
+Ratio to sustained       0.43         0.58         1
+=======================  ===========  ===========  ===========
+
+The tree's share at idle fell from 16.2 to 9.5 mW, and standard-cell power
+by a fifth at every load, so the ratios hardly moved. The registers that run
+at idle are now the largest share.
+
 Open
 ====
 

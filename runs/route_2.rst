@@ -3,11 +3,12 @@
 .. ----------------------------------------------------------------
 
 =====================================================
-Runs R3 to R5: the frozen RTL to GDS and sign-off
+Runs R3 to R6: the frozen RTL to GDS and sign-off
 =====================================================
 
-All three runs build the frozen RTL (commit ``dd3cf80``) from a clean
-build folder with ``make signoff`` in a checkout of their own, 8 threads.
+All four runs build the frozen RTL (commit ``dd3cf80``) with ``make
+signoff`` in a checkout of their own, 8 threads; R5 and R6 repeat only its
+closure step (ECO stage and checks) on a copy of R4's routed block.
 Figures at the slow corner in mode ``func`` unless said otherwise.
 
 Run R3
@@ -85,3 +86,66 @@ database in the ECO variant; fixed in commit ``7b58e74`` and run again), the
 power ratios are 0.43 idle and 0.58 partial (standard cells 25.4, 34.2 and
 59.4 mW; R1 32.2, 43.9 and 74.5). The clock tree fell from 16.2 to 9.5 mW
 at idle, but the sustained load fell with it.
+
+Run R5
+======
+
+``make closure`` at commit ``5fa757f`` on a copy of R4's routed block: the
+ECO stage with a setup margin of 0.20 ns, electrical margins of 20% and
+SRAM outputs buffered from 70% of their limit. Its repair read +0.201 ns
+before routing again; the flow's extraction read +0.286 ns after.
+
+Sign-off of R5: the same 24 checks passed; setup -0.033 ns on 3
+endpoints (TNS -0.049 ns), ``g_transport[6].aligned[9]`` to
+``g_running[6].sum[23]``; one SRAM input slew over (``A_DIN[27]``,
+0.612 ns against 0.595) and one SRAM output load (``B_DOUT[11]`` of a delay
+SRAM, 68.2 fF). Power ratios 0.43 and 0.58.
+
+The worst path of both R4 and R5 leaves an ``sg13g2_sdfrbpq_1`` transport
+register whose Q drives 217 to 226 fF across the die, through a hold buffer
+of the smallest size driving another 200 fF: 2.2 to 2.6 ns of the path in
+two cells. Its launch clock comes through a gated branch 0.55 ns after the
+capture clock. The timing repair in the ECO had fixed the path by other
+cells, and the reroute took the gain back. The ECO stage now raises weak
+drivers of heavy nets near the critical paths before the timing repair.
+
+Run R6
+======
+
+``make closure`` at commit ``7389f49`` on a copy of R4's routed block: the
+ECO stage of R5, with 181 weak drivers of nets over 60 fF within 1 ns of
+setup slack raised a size before the timing repair (``hold25053`` and the
+transport registers of R5's path among them), SRAM outputs buffered from
+60% of their limit and electrical margins of 30%. Detailed routing again:
+0 violations, 0 antenna violations.
+
+=================  ===============================================================
+Check              Result
+=================  ===============================================================
+Setup              +0.072 ns func slow, +2.155 ns shift slow
+Hold               +0.130 ns slow, +0.081 ns typical, +0.033 ns fast
+Clocks             clock-pin slew 145 ps at typical (limit 150), port skew and
+                   trees pass; core_clk skew 0.508 ns slow, 0.219 ns fast (own
+                   report); SRAM lead 0.46 to 0.70 ns slow
+Electrical         one SRAM input slew over (delay SRAM 3 ``A_DIN[12]``,
+                   0.608 ns against 0.595) and one SRAM read output over
+                   (delay SRAM 0 ``B_DOUT[11]``, 69.1 fF against 64); that output
+                   was under 60% of its limit when the ECO read it
+Layout             DRC main rule sets 0 markers, LVS, antenna, routing, grid
+                   pass; IR drop 0.05% VDD, 0.14% VSS
+Function           bench, coverage, mutants (26 of 30), gatesim 24 of 24, equiv
+                   and rtl pass
+Size               66,569 placed cells, 980,830 um2 of cells, 56.7% of the core
+Own checks         scan flush 8 of 8 chains, reset X check, floorplan and scan
+                   check 38 of 38, power ratios 0.43 idle and 0.58 partial
+=================  ===============================================================
+
+The sign-off run of the closure (12 minutes) failed only on pending rows
+that no longer matched a miss (setup, hold, clock-pin slew, DRC), which
+the pending list then dropped. ``runs/signoff.csv`` holds its figures.
+
+Open after R6: the two electrical pins and the power ratios. Both
+electrical nets moved past their limits in the last routing; the next step
+is to buffer or strengthen every net into or out of an SRAM pin above half
+its limit, and to check the SRAM clock lead after the ECO's clock-slew
+edits.
