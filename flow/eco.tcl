@@ -346,6 +346,47 @@ foreach iterm $sram_outputs {
     "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $load [[sta::sta_to_db_inst $buffer] getName]]
 }
 
+# SRAM pins at the end of nets that span more than SRAM_REACH get a driver
+# or receiver of their own beside the macro. Run R6 left a read output at
+# 69 fF on a net of 254 um and a data input at 0.608 ns of slew on one of
+# 377 um, both under the load rule above when the ECO read them.
+set sram_reach 150.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set span [$net getTermBBox]
+    if {([$span dx] + [$span dy]) / 1e3 <= $sram_reach} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+      set y [expr {[$box yMin] - 2000}]
+    } else {
+      set y [expr {[$box yMax] + 2000}]
+    }
+    set location [list [expr {$x / 1e3}] [expr {$y / 1e3}]]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_4 \
+        -location $location -buffer_name eco_sram_buffer -net_name eco_sram_out
+    } elseif {[$iterm isInputSignal]} {
+      insert_buffer -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_4 \
+        -location $location -buffer_name eco_sram_receiver -net_name eco_sram_in
+    } else {
+      continue
+    }
+    puts [format "ECO sram  %-60s net spans %6.1f um, local buffer" $pin_name \
+      [expr {([$span dx] + [$span dy]) / 1e3}]]
+  }
+}
+
 # Rerouting took an SRAM data input from within its limit to 24% over it
 # in run R4, and to 3% over from a 20% margin in run R5
 repair_design -slew_margin 30 -cap_margin 30
