@@ -527,7 +527,8 @@ clock arrival, and timing is repaired at both corners after that.
 A last stage works on the routed block with its extracted parasitics. It
 buffers long clock-gate outputs, splits clock nets over the fanout limit,
 strengthens or splits leaf clock nets with slow sinks, buffers SRAM read
-outputs whose load comes near their 64 fF limit, repairs slew, capacitance
+outputs whose load comes near their 64 fF limit, gives every SRAM pin on a
+net longer than 150 um a buffer beside the macro, repairs slew, capacitance
 and fanout, raises weak drivers of heavy nets near the critical paths, then
 repairs hold and setup at both corners. It times with the parasitics that
 the sign-off command extracts from the routed block. The block is then routed

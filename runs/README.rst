@@ -24,12 +24,13 @@ P3     898953b     placement   -0.974     -76.9     -0.635    n/a       n/a    9
 P4     65fb083     placement   -0.778     -7.9      -0.609    n/a       n/a    844,605     Runs P4 and P5
 P5     ee9d156     placement   -0.078     -0.87     -0.621    n/a       n/a    846,630     Runs P4 and P5
 R1     ee9d156     GDS         -0.132     -0.13     -0.287    0         0      1,042,340   Run R1: first full pass and sign-off
-R3     2470a1f     global rt.  n/a        n/a       n/a       n/a       n/a    n/a         Runs R3 to R6
+R3     2470a1f     global rt.  n/a        n/a       n/a       n/a       n/a    n/a         Runs R3 to R7
 T1     R3 place    clock tree  -0.007     -0.01     +0.050    n/a       n/a    n/a         Runs T1 and T2: clock-tree trials
 T2     R3 place    clock tree  -0.016     -0.02     +0.047    n/a       n/a    n/a         Runs T1 and T2: clock-tree trials
-R4     40bf572     GDS, ECO    -0.098     -0.18     +0.032    0         0      978,907     Runs R3 to R6
-R5     5fa757f     GDS, ECO    -0.033     -0.05     +0.030    0         0      979,275     Runs R3 to R6
-R6     7389f49     GDS, ECO    +0.072     0         +0.033    0         0      980,830     Runs R3 to R6
+R4     40bf572     GDS, ECO    -0.098     -0.18     +0.032    0         0      978,907     Runs R3 to R7
+R5     5fa757f     GDS, ECO    -0.033     -0.05     +0.030    0         0      979,275     Runs R3 to R7
+R6     7389f49     GDS, ECO    +0.072     0         +0.033    0         0      980,830     Runs R3 to R7
+R7     8ee1b37     GDS, ECO    +0.165     0         +0.001    0         0      984,464     Runs R3 to R7
 =====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
 
 Two further records decide no run of their own: the choice of the region
@@ -41,9 +42,9 @@ Run R2, ``make signoff`` from a clean build at the frozen RTL (commit
 settings made the flow restart it from the floorplan, and it did not reach
 GDS. Run R3 was stopped in global routing (see its record). T1 and T2 are
 clock-tree trials on R3's placement, timed after the tree's own repair with
-placement parasitics. R4 to R6 are timed by the sign-off command on the
+placement parasitics. R4 to R7 are timed by the sign-off command on the
 ECO stage's result; their commit is the one of the closure step.
 
 The sign-off figures of the latest full run are in ``signoff.csv``, written
-by ``signoff run --record`` in run R6. The layout picture ``layout.png`` is
-R6's GDS.
+by ``signoff run --record`` in run R7. The layout picture ``layout.png`` is
+R7's GDS.

@@ -3,12 +3,16 @@
 .. ----------------------------------------------------------------
 
 =====================================================
-Runs R3 to R6: the frozen RTL to GDS and sign-off
+Runs R3 to R7: the frozen RTL to GDS and sign-off
 =====================================================
 
-All four runs build the frozen RTL (commit ``dd3cf80``) with ``make
-signoff`` in a checkout of their own, 8 threads; R5 and R6 repeat only its
-closure step (ECO stage and checks) on a copy of R4's routed block.
+All five runs build the frozen RTL (commit ``dd3cf80``) with ``make
+signoff`` in a checkout of their own, 8 threads; R5 to R7 repeat only its
+closure step (ECO stage and checks) on a copy of R4's routed block. In
+those three the copy left out the flow's scan-chain report, so the scan
+flush of the closure stopped with "scan chain report not found"; with the
+report copied, ``make scan-shift`` on the final database of R6 and R7 then
+passed on all 8 chains.
 Figures at the slow corner in mode ``func`` unless said otherwise.
 
 Run R3
@@ -136,16 +140,59 @@ Layout             DRC main rule sets 0 markers, LVS, antenna, routing, grid
 Function           bench, coverage, mutants (26 of 30), gatesim 24 of 24, equiv
                    and rtl pass
 Size               66,569 placed cells, 980,830 um2 of cells, 56.7% of the core
-Own checks         scan flush 8 of 8 chains, reset X check, floorplan and scan
-                   check 38 of 38, power ratios 0.43 idle and 0.58 partial
+Own checks         scan flush 8 of 8 chains (run again, see above), reset X
+                   check, floorplan and scan check 38 of 38, power ratios 0.43
+                   idle and 0.58 partial
 =================  ===============================================================
 
 The sign-off run of the closure (12 minutes) failed only on pending rows
 that no longer matched a miss (setup, hold, clock-pin slew, DRC), which
-the pending list then dropped. ``runs/signoff.csv`` holds its figures.
+the pending list then dropped; it recorded R6's figures, which R7's have
+since replaced. A second ``signoff run`` on R6 with that list ended SIGNOFF
+OPEN: 28 checks passed, record among them, and electrical open.
 
 Open after R6: the two electrical pins and the power ratios. Both
-electrical nets moved past their limits in the last routing; the next step
-is to buffer or strengthen every net into or out of an SRAM pin above half
-its limit, and to check the SRAM clock lead after the ECO's clock-slew
-edits.
+electrical nets moved past their limits in the last routing.
+
+Run R7
+======
+
+``make closure`` at commit ``8ee1b37`` on a copy of R4's routed block: R6's
+ECO stage, and every SRAM pin on a net that spans more than 150 um gets a
+``sg13g2_buf_4`` beside the macro (288 pins). Detailed routing again: 0
+violations, 0 antenna violations.
+
+=================  ===============================================================
+Check              Result
+=================  ===============================================================
+Setup              +0.165 ns func slow, +2.164 ns shift slow
+Hold               +0.068 ns slow, +0.024 ns typical, +0.001 ns fast
+Clocks             clock-pin slew 162.9 ps at typical on 2 of 6,602 pins
+                   (``g_transport[0].second`` registers on one gated leaf),
+                   port skew and trees pass; SRAM lead 0.46 to 0.70 ns slow
+Electrical         no pin over any limit; worst SRAM input slew 0.353 ns
+                   (limit 0.595)
+Layout             DRC main rule sets 0 markers, LVS, antenna, routing, grid
+                   pass; IR drop 0.06% VDD, 0.14% VSS
+Function           bench, coverage, mutants (26 of 30), gatesim 24 of 24, equiv
+                   and rtl pass
+Size               66,839 placed cells, 984,464 um2 of cells, 56.8% of the core
+Own checks         scan flush 8 of 8 chains (run again, see above), reset X
+                   check, floorplan and scan check 38 of 38, power ratios 0.43
+                   idle and 0.58 partial
+=================  ===============================================================
+
+The SRAM pin rule cleared the electrical misses and gave setup 0.09 ns
+more, but the reroute moved two leaf clock pins past the slew limit and
+hold at the fast corner to 0.001 ns. R7 is the run of record:
+``runs/signoff.csv`` holds its figures, and ``layout.png`` is its GDS.
+With the pending list of that commit, ``signoff run`` on R7 ends SIGNOFF
+OPEN with only ``clocks`` open.
+
+Open after R7: the two clock pins and the power ratios. Each closure so far
+traded a few misses for others when the whole block was routed again; an
+ECO that routes only the changed nets would hold the rest, but the
+detailed router stopped on the flow's own wires (DRT-1010). The ECO's
+clock-slew rule should also read the typical corner, where the limit is
+set. The SRAM clock lead of delay SRAMs 0 and 1 (0.46 and 0.48 ns) stays
+under the plan's 0.5 ns.

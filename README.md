@@ -14,44 +14,46 @@ SRAMs) and pairs each S2 with the single S1 that precedes it by the
 programmed drift window. Pair records leave on a 64-bit valid/ready port.
 Configuration and status are on APB at 50 MHz.
 
-The design is **not signed off**. The open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. On run R7 the `signoff` command ends
+SIGNOFF OPEN: every check passes but `clocks`, which is open on two clock
+pins at 163 ps against 150. The project's own power-ratio check fails. The open items are listed
+below and in `signoff/pending`.
 
-![Layout of run R6](runs/layout.png)
+![Layout of run R7](runs/layout.png)
 
-The picture is run R6's GDS: delay SRAMs in rows A and B, queue SRAMs in
+The picture is run R7's GDS: delay SRAMs in rows A and B, queue SRAMs in
 row C, the front ends in band 2 above the south pins.
 
 ## Targets and results
 
 The table holds the specification's targets against the latest measured
-figure and the run that gave it. R6 is `make signoff` of the frozen RTL
+figure and the run that gave it. R7 is `make signoff` of the frozen RTL
 from a clean build to the GDS of the ECO stage (runs folder), timed and
 checked by the `signoff` command on its extracted layout. Its figures are
 recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner with OCV, `core_clk` 7.518 ns | slack >= 0 | +0.072 ns (shift +2.155 ns) | R6 |
-| Hold, every corner | slack >= 0 | +0.130 ns slow, +0.081 ns typical, +0.033 ns fast | R6 |
-| `apb_pclk` 20 ns, both modes | slack >= 0 | met | R6 |
-| Uncertainty, port budgets, drivers and loads | 0.225/0.6/0.05 ns; 2.7, 3.0, 11 ns; `sg13g2_buf_4`, 10 fF | in the SDC, sdc check passes | R6, CI |
+| Setup, slow corner with OCV, `core_clk` 7.518 ns | slack >= 0 | +0.165 ns (shift +2.164 ns) | R7 |
+| Hold, every corner | slack >= 0 | +0.068 ns slow, +0.024 ns typical, +0.001 ns fast | R7 |
+| `apb_pclk` 20 ns, both modes | slack >= 0 | met | R7 |
+| Uncertainty, port budgets, drivers and loads | 0.225/0.6/0.05 ns; 2.7, 3.0, 11 ns; `sg13g2_buf_4`, 10 fF | in the SDC, sdc check passes | R7, CI |
 | Starting utilization and outline | 52%, 2:1 | 51.8%, die 2373.84 x 1186.92 um | R2 synthesis |
-| Signal routing | Metal1 to Metal5 | Metal2 to Metal5, routing check passes | R6 |
-| Supply grid | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 pins, Metal5 over the SRAMs only, no TopMetal2 | R6 |
-| Static IR drop per rail | 3% | 0.05% VDD, 0.14% VSS | R6 |
-| Idle power / full load | <= 20% | 43% | R6, routed netlist |
-| Partial load / full load | <= 40% | 58% | R6, routed netlist |
+| Signal routing | Metal1 to Metal5 | Metal2 to Metal5, routing check passes | R7 |
+| Supply grid | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 pins, Metal5 over the SRAMs only, no TopMetal2 | R7 |
+| Static IR drop per rail | 3% | 0.06% VDD, 0.14% VSS | R7 |
+| Idle power / full load | <= 20% | 43% | R7, routed netlist |
+| Partial load / full load | <= 40% | 58% | R7, routed netlist |
 | Samples per cycle | 32 | 32 | bench, sustained run |
 | Cycles per candidate | <= 8 | 8 | bench, sustained run |
 | Port to total-sum compare | <= 8 cycles | 7 | specification, bench |
 | Baseline update | 1 cycle | 1 | specification, bench |
-| Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs on RTL; gatesim 24 of 24 on synthesized and final netlists | R6 |
-| Clock-pin slew at typical | <= 150 ps | 145 ps worst, 0 of 6,602 pins over | R6 |
-| SRAM clock lead at slow | 0.5 to 0.8 ns | 0.46 to 0.70 ns (two delay SRAMs under 0.5) | R6, clock report |
-| Slew, capacitance, fanout | library limits | 2 pins over: one SRAM input slew (0.608 ns against 0.595), one SRAM read output load (69.1 fF against 64) | R6 |
-| DRC, LVS | clean | LVS clean; DRC 0 markers in the main rule sets (extra sets left out, see below) | R6 |
-| Placed cells (estimate) | about 32,000 | 54,468 synthesized, 66,569 placed | R2, R6 |
+| Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs on RTL; gatesim 24 of 24 on synthesized and final netlists | R7 |
+| Clock-pin slew at typical | <= 150 ps | 163 ps on 2 of 6,602 pins (145 ps in R6) | R7 |
+| SRAM clock lead at slow | 0.5 to 0.8 ns | 0.46 to 0.70 ns (two delay SRAMs under 0.5) | R7, clock report |
+| Slew, capacitance, fanout | library limits | none over | R7 |
+| DRC, LVS | clean | LVS clean; DRC 0 markers in the main rule sets (extra sets left out, see below) | R7 |
+| Placed cells (estimate) | about 32,000 | 54,468 synthesized, 66,839 placed | R2, R7 |
 
 ## Status
 
@@ -64,9 +66,9 @@ for the frozen netlist of 54,468 cells and 848,281 um2 (run R2).
 `make signoff` runs the flow from a clean build to GDS (47 minutes on 8
 threads in run R4), the ECO stage on the routed block (about 40 minutes),
 the project's own checks and the `signoff` command (12 minutes, with
-`--record`). Run R6 is that target's result in two parts: `make signoff`
+`--record`). Run R7 is that target's result in two parts: `make signoff`
 of commit `703534b` from a clean build to GDS (run R4's flow stages), and
-`make closure` of commit `7389f49` on a copy of that routed block. The
+`make closure` of commit `8ee1b37` on a copy of that routed block. The
 flow settings and hooks of the stages up to GDS are the same in both
 commits; only the ECO stage, the checks and the documents changed.
 
@@ -95,19 +97,23 @@ Closed:
   far clock gates drive their trees through a buffer. Hold repair after
   global routing took 8.5 minutes (38 in R1).
 - Timing. Setup and hold are met in both modes at every corner on the
-  extracted layout; clock-pin slew, port skew and the clock trees pass.
+  extracted layout (hold by 0.001 ns at the fast corner); port skew and the
+  clock trees pass.
+- Electrical. No pin is over its slew, capacitance or fanout limit: SRAM
+  pins on nets over 150 um get a buffer of their own in the ECO stage.
 - Layout. DRC (the kit's main rule sets), LVS, antenna, routing, grid,
   static IR drop (0.14% at worst), equivalence of the final netlist with the
   RTL and gate-level simulation of both netlists (24 of 24) pass.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Slew and capacitance: one SRAM data input at 0.608 ns against its
-  0.595 ns limit and one SRAM read output at 69.1 fF against 64 fF, at the
-  slow corner (R6). The ECO stage repairs both kinds with margins; these two
-  nets grew past their limits when the block was routed again after the
-  repair (runs, record of runs R3 to R6).
-- Power ratios: 0.43 idle and 0.58 partial load on R6's routed netlist
+- Clock-pin slew at the typical corner: 163 ps on 2 of 6,602 clock pins,
+  transport registers on one gated leaf, against 150 ps (R7). The ECO stage
+  acts on leaf nets from 130 ps at the slow corner before it routes the
+  block again, and the new routes took these two past the limit; R6, one
+  edit earlier, passed at 145 ps but had two SRAM pins over their limits
+  (runs, record of runs R3 to R7).
+- Power ratios: 0.43 idle and 0.58 partial load on R7's routed netlist
   (limits 0.20 and 0.40). The clock tree fell from 16.2 to 9.5 mW at idle
   against R1, but the registers that the function keeps running at idle and
   their tree set a floor above the idle limit (runs, power record).
