@@ -182,6 +182,79 @@ proc split_loads {driver reason} {
     [$net getName] [llength $loads] [llength $moved] [$clone getName] $reason]
 }
 
+# Timing repair can string buffers in series on a side path: in run F1's
+# ECO round it put 21 buffer_1 cells, within 15 um of each other, ahead of
+# a clock gate's enable, 2.2 ns of delay that made that enable the worst
+# path once routed (run E2). A chain of MIN_LENGTH or more rebuffer cells,
+# each driving only the next, whose cells lie within SPAN um of each other
+# is such a delay chain and is removed whole. A chain along a long wire
+# (repeaters) spans more and stays.
+proc chain_next {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set next [[lindex $loads 0] getInst]
+  if {![chain_buffer $next]} {
+    return ""
+  }
+  return $next
+}
+proc chain_buffer {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] &&
+                [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+proc delay_chains {min_length span} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {![chain_buffer $inst]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [chain_buffer [$driver getInst]] && [chain_next [$driver getInst]] eq $inst} {
+      continue
+    }
+    set chain [list $inst]
+    while {[set next [chain_next [lindex $chain end]]] ne "" && [llength $chain] < 1000} {
+      lappend chain $next
+    }
+    if {[llength $chain] < $min_length} {
+      continue
+    }
+    set xs [lmap cell $chain {lindex [$cell getLocation] 0}]
+    set ys [lmap cell $chain {lindex [$cell getLocation] 1}]
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1e3}]
+    set load [lindex [net_loads [[[lindex $chain end] findITerm X] getNet]] 0]
+    if {$extent > $span} {
+      puts [format "ECO chain %-40s %3d buffers over %6.1f um to %s, kept (repeaters)" \
+        [$inst getName] [llength $chain] $extent [$load getName]]
+      continue
+    }
+    puts [format "ECO chain %-40s %3d buffers within %5.1f um to %s, removed" \
+      [$inst getName] [llength $chain] $extent [$load getName]]
+    lappend names {*}[lmap cell $chain {$cell getName}]
+  }
+  return $names
+}
+
+# remove_buffers with no argument removes every buffer, the clock tree
+# too, so it is called only with names
+proc remove_delay_chains {label} {
+  set names [delay_chains $::chain_min_length $::chain_span]
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "ECO chain $label: [llength $names] buffers removed"
+  return [llength $names]
+}
+set chain_min_length 4
+set chain_span       50.0
+
 # ================================================================
 # Figures before
 # ================================================================
@@ -451,6 +524,8 @@ step_done "electrical repair"
 # Timing repair
 # ================================================================
 
+remove_delay_chains "before repair"
+
 # Run R4's worst path crossed the die on a scan flop's Q and a hold buffer,
 # both of the smallest size, at 1.2 and 1.5 ns of slew, and run R5's on
 # the same pair. Such nets move when the block is routed again, so weak
@@ -483,6 +558,13 @@ foreach inst [$block getInsts] {
 # so setup aims 0.2 ns above zero.
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.20 -verbose
+
+# Delay chains that this repair strung are removed, and the paths through
+# them repaired again without new buffers
+if {[remove_delay_chains "after repair"] > 0} {
+  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -setup -setup_margin 0.20 -skip_buffering -verbose
+}
 
 # Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the pin
 # where the setup slack can pay for it
@@ -617,7 +699,10 @@ proc route_changed {} {
   error "ECO route stopped three times"
 }
 
-route_changed
+# A round with no changed net keeps every wire
+if {[dict size $changed] > 0} {
+  route_changed
+}
 step_done "detailed route"
 
 # ================================================================
@@ -626,7 +711,7 @@ step_done "detailed route"
 
 # Only rerouted nets can break an antenna rule. The router's own repair
 # adds diodes to those and routes them again, as the flow's stage does.
-for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+for {set round 1} {[dict size $changed] > 0 && $round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
   if {![check_antennas]} {
     break
   }
