@@ -209,7 +209,7 @@ proc chain_buffer {inst} {
                 [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
 proc delay_chains {min_length span} {
-  set names {}
+  set chains {}
   foreach inst [$::block getInsts] {
     if {![chain_buffer $inst]} {
       continue
@@ -237,20 +237,43 @@ proc delay_chains {min_length span} {
     }
     puts [format "ECO chain %-40s %3d buffers within %5.1f um to %s, removed" \
       [$inst getName] [llength $chain] $extent [$load getName]]
-    lappend names {*}[lmap cell $chain {$cell getName}]
+    lappend chains $chain
   }
-  return $names
+  return $chains
 }
 
-# remove_buffers with no argument removes every buffer, the clock tree
-# too, so it is called only with names
-proc remove_delay_chains {label} {
-  set names [delay_chains $::chain_min_length $::chain_span]
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
+# A chain is removed in the database: its last load moves to the net that
+# drives its first buffer, and its cells and nets go. The incremental global
+# router follows those edits. (The resizer's remove_buffers, tried first,
+# stopped with GRT-0703 inside the incremental route, and with no argument
+# it would remove every buffer, the clock tree too.)
+proc remove_chain {chain} {
+  set input [[[lindex $chain 0] findITerm A] getNet]
+  set tail  [[[lindex $chain end] findITerm X] getNet]
+  foreach iterm [$tail getITerms] {
+    if {[$iterm getInst] ne [lindex $chain end]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
-  puts "ECO chain $label: [llength $names] buffers removed"
-  return [llength $names]
+  set nets [lmap cell $chain {[$cell findITerm X] getNet}]
+  foreach cell $chain {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+proc remove_delay_chains {label} {
+  set count 0
+  foreach chain [delay_chains $::chain_min_length $::chain_span] {
+    incr count [llength $chain]
+    remove_chain $chain
+  }
+  puts "ECO chain $label: $count buffers removed"
+  return $count
 }
 set chain_min_length 4
 set chain_span       50.0
