@@ -680,6 +680,13 @@ every SRAM pin on a net longer than 150 um a buffer beside the macro,
 repairs slew, capacitance and fanout, raises weak drivers of heavy nets near
 the critical paths, then repairs hold and setup at both corners.
 
+Timing repair can string buffers in series on a side path, each driving
+only the next, as a delay of its own. A chain of four or more such
+buffers whose cells lie within 50 um of each other is removed whole,
+before the repair and again after it; the paths through a chain removed
+after the repair are repaired again without new buffers. A chain that
+spans more than 50 um carries a long wire and stays.
+
 The clock-tree stage builds the tree to meet the clock-pin slew limit, so
 the ECO edits a clock net only where a pin on it reads over 135 ps at the
 typical corner, 90% of the 150 ps limit. On such a net it buffers a long clock-gate output, strengthens a
@@ -694,8 +701,14 @@ incremental global route and are routed in detail around the wires that
 are kept. Where the router stops on an untouched net, the net that it
 names loses its wire as well and the route is run again. Antenna repair
 then adds diodes where a new route needs them. The
-flow's fill, final report and streaming stages continue from the result,
-which is the signed-off layout.
+flow's fill and final report stages continue from the result.
+
+Estimated wires on the edited nets read faster than the routed ones, so
+the stage runs twice. The second round reads the first round's finished
+block and the parasitics that the sign-off command extracts from it, and
+repairs what the first round's routing took back. A round whose edits
+change no net keeps every wire. The second round's block, streamed to
+GDS, is the signed-off layout.
 
 8 Power
 =======
