@@ -267,12 +267,12 @@ whenever ``test_mode`` is high, the raw reset port drives the registers.
 The block is signed off in two modes, with the SDC below. The hand-off SDC
 of each mode is the plain-SDC form of the same file (section 1.4).
 
-=========  ====================================  ========================================================
-Mode       Constraints                           Case analysis and use
-=========  ====================================  ========================================================
+=========  ======================================  ====================================================
+Mode       Constraints                             Case analysis and use
+=========  ======================================  ====================================================
 ``func``   ``constraints/firetail_trg_func.sdc``   ``test_mode`` 0, ``scan_en`` 0; normal operation
 ``shift``  ``constraints/firetail_trg_shift.sdc``  ``test_mode`` 1, ``scan_en`` 1; scan shift at 25 MHz
-=========  ====================================  ========================================================
+=========  ======================================  ====================================================
 
 The eight scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Their
 lengths are in the flow's scan-chain report. The chip ties ``scan_en`` and

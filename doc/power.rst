@@ -21,13 +21,13 @@ apart and do not count in the ratios.
 
 The spans of run F1 are below.
 
-====================  ==============  ==========================================
-Workload              Span (cycles)   Span ends
-====================  ==============  ==========================================
-``idle``              390 to 1800       at the first APB operation after the commit
-``partial``           390 to 3488       after the last input pulse
-``sustained_workload``  394 to 3730   at the second throughput snapshot
-====================  ==============  ==========================================
+======================  =============  ===========================================
+Workload                Span (cycles)  Span ends
+======================  =============  ===========================================
+``idle``                390 to 1800    at the first APB operation after the commit
+``partial``             390 to 3488    after the last input pulse
+``sustained_workload``  394 to 3730    at the second throughput snapshot
+======================  =============  ===========================================
 
 2 Results
 =========

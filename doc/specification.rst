@@ -226,13 +226,13 @@ Bits (key)     Field   Content
 63:56          PROMPT  prompt integral bits 7:0
 =============  ======  ===================================================
 
-=============  ======  ===================================================
-Bits (payload) Field   Content
-=============  ======  ===================================================
-23:0           TOP     top integral, saturated to 24 bit
-47:24          BOTTOM  bottom integral, saturated to 24 bit
-63:48          PROMPT  prompt integral bits 23:8
-=============  ======  ===================================================
+==============  ======  ====================================
+Bits (payload)  Field   Content
+==============  ======  ====================================
+23:0            TOP     top integral, saturated to 24 bit
+47:24           BOTTOM  bottom integral, saturated to 24 bit
+63:48           PROMPT  prompt integral bits 23:8
+==============  ======  ====================================
 
 4.3 Queue
 ---------
@@ -313,12 +313,12 @@ Pair records leave in S2 order.
 5.1 Clocks
 ----------
 
-===========  ===========  ================  =======================
-Clock        func         shift             Relation
-===========  ===========  ================  =======================
-``core_clk``  7.518 ns     40 ns             sample clock
-``apb_pclk``  20 ns        40 ns             asynchronous to core
-===========  ===========  ================  =======================
+============  ========  =====  ====================
+Clock         func      shift  Relation
+============  ========  =====  ====================
+``core_clk``  7.518 ns  40 ns  sample clock
+``apb_pclk``  20 ns     40 ns  asynchronous to core
+============  ========  =====  ====================
 
 5.2 Resets
 ----------
@@ -327,19 +327,19 @@ Each domain has an active-low reset, asserted asynchronously and released
 through a two-stage synchronizer. In mode ``shift`` and whenever
 ``test_mode`` is high the raw port is the reset.
 
-==================  ==========  ======================================================
-Reset               Minimum     Effect of this reset alone
-==================  ==========  ======================================================
-``core_rst_n``      4 cycles    clears the core: pipeline, baselines (re-primed),
-                    of          pulse context, classifier, queue, pairing, record
+==================  ============  ======================================================
+Reset               Minimum       Effect of this reset alone
+==================  ============  ======================================================
+``core_rst_n``      4 cycles      clears the core: pipeline, baselines (re-primed),
+                    of            pulse context, classifier, queue, pairing, record
                     ``core_clk``  output, counters and timestamp. Shadows return to
-                                reset values and the core is disabled. The delay-line
-                                guard starts. The core side of both handshakes
-                                returns to idle.
-``apb_presetn``     4 cycles    clears the configuration registers, CONTROL and the
-                    of          snapshot registers and the APB side of both
+                                  reset values and the core is disabled. The delay-line
+                                  guard starts. The core side of both handshakes
+                                  returns to idle.
+``apb_presetn``     4 cycles      clears the configuration registers, CONTROL and the
+                    of            snapshot registers and the APB side of both
                     ``apb_pclk``  handshakes. The core keeps its shadows and runs on.
-==================  ==========  ======================================================
+==================  ============  ======================================================
 
 While a domain is in reset, including the two release cycles of its
 synchronizer, its ports accept no transfer: ``rec_valid`` is low, and
@@ -598,18 +598,18 @@ every pin edge faces logic. They sit flush with the west and east core
 edges, which leaves a corridor at the centre for the region sums going north
 and the candidate records going south.
 
-=====================  ================================  ============  ===============
-Row (north to south)   Macros                            Orientation   y (um)
-=====================  ================================  ============  ===============
-A                      delay 0 (west), delay 1 (east)    R0            1038.6 - 1175.6
-band 1                 delay wrappers, running sums,                   819.4 - 1038.6
+=====================  ====================================  ============  ===============
+Row (north to south)   Macros                                Orientation   y (um)
+=====================  ====================================  ============  ===============
+A                      delay 0 (west), delay 1 (east)        R0            1038.6 - 1175.6
+band 1                 delay wrappers, running sums,                       819.4 - 1038.6
                        pulse finder, classifier, APB
-B                      delay 2 (west), delay 3 (east)    MX            682.4 - 819.4
-gap                    no cells                                        672.4 - 682.4
-C                      queue 0 (west), queue 1 (east)    R0            553.6 - 672.4
-band 2                 front ends, summer, queue control,              11.3 - 553.6
+B                      delay 2 (west), delay 3 (east)        MX            682.4 - 819.4
+gap                    no cells                                            672.4 - 682.4
+C                      queue 0 (west), queue 1 (east)        R0            553.6 - 672.4
+band 2                 front ends, summer, queue control,                  11.3 - 553.6
                        pairing, record output
-=====================  ================================  ============  ===============
+=====================  ====================================  ============  ===============
 
 Rows B and C stand 10 um apart because both rows' Metal4 supply pins run
 to their top edges, which would short at a common seam. The corridor is

@@ -45,16 +45,16 @@ On R4's routed block, before the ECO stage, 61 clock-tree pins were over
 150 ps at the slow corner and 30 over 150 ps at the typical corner. The
 worst pins fell into four groups.
 
-========================================================  =========  =========  ======  ========
-Worst pin (R4, routed)                                     Slow (ps)  Typ (ps)   Loads   Span (um)
-========================================================  =========  =========  ======  ========
-``clkbuf_0_u_apb_bank.u_snapshot.snapshot_clk/A``          385.0      247.8      4       176
-``u_delay_line.g_delay[3].u_delay.u_macro/A_CLK``          341.6      282.0      2       1,499
-``clkbuf_3_5__f_...g_array_gate[0].u_transport_gate...``   261.7      208.5      2       354
-``g_transport[0].second[0]/CLK``                           232.8      185.5      7       437
-``clkbuf_leaf_287_core_clk_regs/A``                        231.7      n/a        5       772
-``clkbuf_0_core_clk/A`` (from the port)                    169.6      n/a        2       567
-========================================================  =========  =========  ======  ========
+========================================================  =========  ========  =====  =========
+Worst pin (R4, routed)                                    Slow (ps)  Typ (ps)  Loads  Span (um)
+========================================================  =========  ========  =====  =========
+``clkbuf_0_u_apb_bank.u_snapshot.snapshot_clk/A``         385.0      247.8     4      176
+``u_delay_line.g_delay[3].u_delay.u_macro/A_CLK``         341.6      282.0     2      1,499
+``clkbuf_3_5__f_...g_array_gate[0].u_transport_gate...``  261.7      208.5     2      354
+``g_transport[0].second[0]/CLK``                          232.8      185.5     7      437
+``clkbuf_leaf_287_core_clk_regs/A``                       231.7      n/a       5      772
+``clkbuf_0_core_clk/A`` (from the port)                   169.6      n/a       2      567
+========================================================  =========  ========  =====  =========
 
 - Clock gates. The tree's hook buffered a far clock gate before it split
   root buffers with more than 8 sinks, so the twins landed on the gate's
@@ -119,25 +119,25 @@ Power is OpenSTA's for the clock group at the slow corner with default
 activity, on the tree stage's database, as a comparison between the runs
 only. Setup and hold are the flow's own final timing.
 
-======================================  ============  ============  ============
-Figure                                  R4 (before)   T3            T4
-======================================  ============  ============  ============
-Worst pin slew, slow (ps)               385.0         237.1         134.7
-Worst pin slew, typical (ps)            282.0         190.6         94.5
-Pins over 135 / 150 ps, slow            74 / 61       17 / 13       0 / 0
-Pins over 135 / 150 ps, typical         38 / 30       8 / 6         0 / 0
-Worst pin slew at the tree stage (ps)   902.5 slow    159.4 slow    159.4 slow
-Tree pins                               8,461         8,717         8,740
-Tree buffers (``sg13g2_buf_8``)         1,780         2,036         2,059
-Clock-group power, tree stage (mW)      18.6          20.6          20.9
-``core_clk`` skew, slow (ns)            0.756         1.162         1.458
-``core_clk`` mean insertion, slow (ns)  1.821         2.211         2.197
-SRAM clock lead, slow (ns)              0.77 to 1.06  0.51 to 0.82  0.64 to 0.75
-Hold buffers after the tree             6             655           753
-Setup after global-route repair (ns)    -0.141        -0.123        -0.595
-Setup, flow's final timing (ns)         +0.036        +0.181        -0.241
-Hold slow / fast, final timing (ns)     +0.120/+0.006 -0.019/-0.046 +0.054/+0.009
-======================================  ============  ============  ============
+======================================  =============  =============  =============
+Figure                                  R4 (before)    T3             T4
+======================================  =============  =============  =============
+Worst pin slew, slow (ps)               385.0          237.1          134.7
+Worst pin slew, typical (ps)            282.0          190.6          94.5
+Pins over 135 / 150 ps, slow            74 / 61        17 / 13        0 / 0
+Pins over 135 / 150 ps, typical         38 / 30        8 / 6          0 / 0
+Worst pin slew at the tree stage (ps)   902.5 slow     159.4 slow     159.4 slow
+Tree pins                               8,461          8,717          8,740
+Tree buffers (``sg13g2_buf_8``)         1,780          2,036          2,059
+Clock-group power, tree stage (mW)      18.6           20.6           20.9
+``core_clk`` skew, slow (ns)            0.756          1.162          1.458
+``core_clk`` mean insertion, slow (ns)  1.821          2.211          2.197
+SRAM clock lead, slow (ns)              0.77 to 1.06   0.51 to 0.82   0.64 to 0.75
+Hold buffers after the tree             6              655            753
+Setup after global-route repair (ns)    -0.141         -0.123         -0.595
+Setup, flow's final timing (ns)         +0.036         +0.181         -0.241
+Hold slow / fast, final timing (ns)     +0.120/+0.006  -0.019/-0.046  +0.054/+0.009
+======================================  =============  =============  =============
 
 T4 meets the goal: on the routed block no clock-tree pin is over 134.7 ps
 at the slow corner or over 94.5 ps at the typical corner, and the SRAM
