@@ -681,11 +681,12 @@ repairs slew, capacitance and fanout, raises weak drivers of heavy nets near
 the critical paths, then repairs hold and setup at both corners.
 
 Timing repair can string buffers in series on a side path, each driving
-only the next, as a delay of its own. A chain of four or more such
-buffers whose cells lie within 50 um of each other is removed whole,
-before the repair and again after it; the paths through a chain removed
-after the repair are repaired again without new buffers. A chain that
-spans more than 50 um carries a long wire and stays.
+only the next, as a delay of its own. Of a chain of four or more such
+buffers whose cells lie within 50 um of each other, all but the last are
+removed, before the repair and again after it; the last keeps driving the
+chain's load. The paths through a chain removed after the repair are
+repaired again without new buffers. A chain that spans more than 50 um
+carries a long wire and stays.
 
 The clock-tree stage builds the tree to meet the clock-pin slew limit, so
 the ECO edits a clock net only where a pin on it reads over 135 ps at the
@@ -704,11 +705,13 @@ then adds diodes where a new route needs them. The
 flow's fill and final report stages continue from the result.
 
 Estimated wires on the edited nets read faster than the routed ones, so
-the stage runs twice. The second round reads the first round's finished
-block and the parasitics that the sign-off command extracts from it, and
-repairs what the first round's routing took back. A round whose edits
-change no net keeps every wire. The second round's block, streamed to
-GDS, is the signed-off layout.
+the stage runs in three rounds. Each later round reads the finished block
+of the round before and the parasitics that the sign-off command extracts
+from it, and repairs what that round's routing took back. A later round
+whose source meets setup and hold at the slow and fast corners, with no
+slew or capacitance violator and no clock net over 135 ps, makes no edit
+and passes its source on. A round whose edits change no net keeps every
+wire. The last round's block, streamed to GDS, is the signed-off layout.
 
 8 Power
 =======

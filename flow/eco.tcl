@@ -235,29 +235,29 @@ proc delay_chains {min_length span} {
         [$inst getName] [llength $chain] $extent [$load getName]]
       continue
     }
-    puts [format "ECO chain %-40s %3d buffers within %5.1f um to %s, removed" \
+    puts [format "ECO chain %-40s %3d buffers within %5.1f um to %s, all but the last removed" \
       [$inst getName] [llength $chain] $extent [$load getName]]
     lappend chains $chain
   }
   return $chains
 }
 
-# A chain is removed in the database: its last load moves to the net that
-# drives its first buffer, and its cells and nets go. The incremental global
-# router follows those edits. (The resizer's remove_buffers, tried first,
-# stopped with GRT-0703 inside the incremental route, and with no argument
-# it would remove every buffer, the clock tree too.)
+# A chain is removed in the database but for its last buffer, which keeps
+# driving the chain's load (run V1: with the whole chain gone, a nand4_1
+# drove a clock-gate enable 300 um away at 1.26 ns of slew). The last
+# buffer's input moves to the net that drives the first, and the other
+# cells and their nets go. The incremental global router follows those
+# edits. (The resizer's remove_buffers, tried first, stopped with GRT-0703
+# inside the incremental route, and with no argument it would remove every
+# buffer, the clock tree too.)
 proc remove_chain {chain} {
   set input [[[lindex $chain 0] findITerm A] getNet]
-  set tail  [[[lindex $chain end] findITerm X] getNet]
-  foreach iterm [$tail getITerms] {
-    if {[$iterm getInst] ne [lindex $chain end]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  set nets [lmap cell $chain {[$cell findITerm X] getNet}]
-  foreach cell $chain {
+  set last  [[lindex $chain end] findITerm A]
+  set cells [lrange $chain 0 end-1]
+  set nets  [lmap cell $cells {[$cell findITerm X] getNet}]
+  $last disconnect
+  $last connect $input
+  foreach cell $cells {
     odb::dbInst_destroy $cell
   }
   foreach net $nets {
@@ -265,12 +265,12 @@ proc remove_chain {chain} {
       odb::dbNet_destroy $net
     }
   }
+  return [llength $cells]
 }
 proc remove_delay_chains {label} {
   set count 0
   foreach chain [delay_chains $::chain_min_length $::chain_span] {
-    incr count [llength $chain]
-    remove_chain $chain
+    incr count [remove_chain $chain]
   }
   puts "ECO chain $label: $count buffers removed"
   return $count
@@ -294,6 +294,22 @@ dict for {id slew} $clock_named {
   puts [format "ECO named %-60s worst pin %.1f ps typical" [[odb::dbNet_getNet $block $id] getName] [expr {$slew * 1e3}]]
 }
 step_done "parasitics, report"
+
+# A later round whose source already meets setup and hold at both corners,
+# with no slew or capacitance violator and no clock net named, makes no
+# edit: it passes the source on without its fill cells, which the flow's
+# fill stage places again.
+set met [expr {[dict get $before slow.setup] >= 0 && [dict get $before slow.hold] >= 0 &&
+               [dict get $before fast.setup] >= 0 && [dict get $before fast.hold] >= 0 &&
+               [dict get $before slew] == 0 && [dict get $before cap] == 0 &&
+               [dict size $clock_named] == 0}]
+if {$::env(ECO_ROUND) > 1 && $met} {
+  puts "ECO round $::env(ECO_ROUND): the source meets timing and the electrical rules, no edit"
+  remove_fillers
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  file copy -force $::env(ECO_SOURCE_SDC) $::env(RESULTS_DIR)/5_1_grt.sdc
+  exit
+}
 
 # ================================================================
 # Edit start

@@ -178,7 +178,7 @@ committed.
 | `make power-census` | power of every register group and clock-tree segment in each workload, after `make power-ratio` |
 | `make clock-report` | skew, insertion delay and SRAM clock lead of a database |
 | `make exception-census` | endpoints and startpoints under each SDC exception, per mode, on a database |
-| `make eco` | the ECO stage on the routed block in two rounds (variants `eco1` and `eco`, the second on the first's finished block): each repairs against the parasitics that `signoff run --only parasitics` extracts, removes delay chains of buffers and routes only the changed nets, then the flow's fill and finish stages run; GDS and layout picture of variant `eco` |
+| `make eco` | the ECO stage on the routed block in three rounds (variants `eco1`, `eco2` and `eco`, each on the finished block of the one before; a later round whose source meets timing makes no edit): each repairs against the parasitics that `signoff run --only parasitics` extracts, removes delay chains of buffers and routes only the changed nets, then the flow's fill and finish stages run; GDS and layout picture of variant `eco` |
 | `make closure` | `make eco`, then the project's own checks and `signoff run --record` on its result |
 | `make signoff` | the whole build from a clean checkout to GDS, then `make closure` |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration from the final database and sign-off's parasitics, then their check against the database |
