@@ -22,7 +22,8 @@ interfaces document, section 1.
 1.1 Files
 ---------
 
-The views of release 1.0 come from run F1's database. The sizes, times
+The views of release 1.1 come from run F4's database (those of release
+1.0 came from run F1's). The sizes, times
 and timing-model figures in this section were taken on run R7's database,
 when the target was written. On R7's
 database ``make handoff`` took 3 min 54 s: about 30 s for each timing model,
@@ -243,7 +244,7 @@ insertion delay that the block's Liberty view gives (section 1.3).
 
 The six SRAMs are clocked ahead of the registers around them, so that their
 read data has time to reach its registers. The plan's lead is 0.5 to 0.8 ns
-at the slow corner. Run F1 measured 0.66 to 0.79 ns (the clock report of
+at the slow corner. Run F4 measured 0.66 to 0.78 ns (the clock report of
 the final database). The lead is internal and needs nothing of the chip.
 
 Both resets are asynchronous, active low, and are synchronized inside the
@@ -302,13 +303,13 @@ what was signed off.
 
 The static drop limit of the specification is 3% of the supply per rail,
 and it is the block's share. The chip's own drop down to the TopMetal2
-straps adds to it. Run F1 measured the figures below at sign-off.
+straps adds to it. Run F4 measured the figures below at sign-off.
 
 =========  ===========  ===========
-Rail       Limit        Run F1
+Rail       Limit        Run F4
 =========  ===========  ===========
-VDD        3%           0.055%
-VSS        3%           0.101%
+VDD        3%           0.056%
+VSS        3%           0.100%
 =========  ===========  ===========
 
 Chip TopMetal2 straps wider than 5 um that run side by side for more than

@@ -11,15 +11,15 @@ Firetail-TRG power report
 
 The figures are the block's standard-cell power in the testbench's
 workloads ``idle``, ``partial`` and ``sustained_workload``, computed by
-``make power-ratio`` on the final routed netlist of run F1 (commit
-``7bacf0b``) with the flow's extracted parasitics of that layout. The
+``make power-ratio`` on the final routed netlist of run F4 (commit
+``ede889c``) with the flow's extracted parasitics of that layout. The
 netlist is simulated in each workload, its switching activity is taken
 over the workload's steady span, and OpenSTA reports power at the typical
 corner (1.20 V, 25 C) with the typical cell and SRAM libraries. The rule
 for the spans is in the specification, section 8. The SRAMs are reported
 apart and do not count in the ratios.
 
-The spans of run F1 are below.
+The spans of run F4 are below.
 
 ======================  =============  ===========================================
 Workload                Span (cycles)  Span ends
@@ -38,9 +38,9 @@ The table gives power by kind of cell in each workload.
 Group (mW)               idle         partial      sustained
 =======================  ===========  ===========  ===========
 Clock tree and gates     7.48         13.04        26.89
-Registers and latches    5.59         10.64        27.49
-Logic                    5.46         6.11         11.32
-Standard cells           18.53        29.78        65.70
+Registers and latches    5.59         10.64        27.48
+Logic                    5.46         6.11         11.33
+Standard cells           18.54        29.79        65.71
 SRAMs (apart)            31.65        31.78        35.37
 =======================  ===========  ===========  ===========
 
@@ -51,18 +51,18 @@ clock gates form a row of their own.
 =============================  ===========  ===========  ===========
 Unit (mW)                      idle         partial      sustained
 =============================  ===========  ===========  ===========
-Front ends                     10.38        10.64        17.57
+Front ends                     10.39        10.64        17.57
 Clock tree and gates           7.48         13.04        26.89
-Pulse finder                   0.00         1.02         5.52
+Pulse finder                   0.00         1.02         5.53
 Pairing engine                 0.04         2.14         4.94
-Total and marks                0.00         0.52         2.95
+Total and marks                0.00         0.52         2.94
 Region summer                  0.00         0.36         2.37
 Classifier                     0.04         0.33         2.15
 Delay line                     0.28         1.18         1.43
 Candidate queue                0.02         0.18         1.01
 Record output                  0.02         0.09         0.48
-Everything else                0.30         0.31         0.41
-Standard cells                 18.53        29.78        65.70
+Everything else                0.26         0.29         0.40
+Standard cells                 18.54        29.79        65.71
 =============================  ===========  ===========  ===========
 
 "Everything else" holds the timestamp, the commit and snapshot units, the
@@ -76,7 +76,7 @@ Idle and partial-load power are compared with the sustained workload,
 which is full load.
 
 ==================  =========  =========  =========
-Ratio               Limit      Run F1     Verdict
+Ratio               Limit      Run F4     Verdict
 ==================  =========  =========  =========
 Idle / full load    0.20       0.282      miss
 Partial / full      0.40       0.453      miss
@@ -98,7 +98,7 @@ end and the pairing engine clocked in a tenth of the cycles, which adds
 Three changes aimed at the causes that the power census of run R7 found
 (runs folder, records of the census and of runs G1, G2 and Q1). Each was
 measured on a routed netlist with extracted parasitics, without the ECO
-stage, except F1, which is the final layout.
+stage, except F1 and F4, which are final layouts.
 
 ======  ===========================================  ======  =======  ======
 Run     Change                                       Idle    Partial  Full
@@ -108,6 +108,7 @@ G1      registers that hold still at idle gated      0.299   0.511    60.94
 G2      G1, gates in two levels, engine on work      0.275   0.444    63.01
 Q1      G1, alternative engine gate (not adopted)    0.301   0.436    60.88
 F1      G2 with the review's fix, final layout       0.282   0.453    65.70
+F4      F1's RTL, ECO stage in three rounds          0.282   0.453    65.71
 ======  ===========================================  ======  =======  ======
 
 Full load is in mW. F1's clock tree is built to meet the clock-pin slew

@@ -41,6 +41,10 @@ F1b    501b98d     clock tree  -8.873     n/a       n/a       n/a       n/a    n
 F1     7bacf0b     GDS, ECO    -0.266     -0.95     +0.035    0         0      1,034,330   Run F1: make signoff of the final commit
 E2     7bacf0b     ECO         -0.040     -0.04     n/a       n/a       0      n/a         Run F1: make signoff of the final commit
 G2     08cf457     GDS         -0.116     -0.12     -0.009    0         0      1,017,015   Run G2: gates in two levels and the pairing engine clock
+V1     20108de     ECO         n/a        n/a       n/a       n/a       n/a    n/a         Runs V1 and V2: the ECO stage in rounds
+V2     5a5edd3     ECO         +0.100     0         +0.035    n/a       0      n/a         Runs V1 and V2: the ECO stage in rounds
+F3     5a5edd3     GDS, ECO    +0.100     0         +0.035    0         0      1,034,594   Runs F3 and F4: make signoff with the ECO stage in rounds
+F4     ede889c     GDS, ECO    +0.100     0         +0.035    0         0      1,034,594   Runs F3 and F4: make signoff with the ECO stage in rounds
 =====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
 
 Four further records decide no run of their own: the choice of the region
@@ -66,9 +70,16 @@ E1 repeats only the ECO stage on a copy of R4's routed block, with the
 stage now routing only the nets that its edits change, and runs part of
 the sign-off on its result.
 
-F1 is ``make signoff`` of the final commit from an empty build folder, run
-once without a stop and timed by the sign-off command; F1a and F1b were
-stopped at the tree stage, and E2 is a second ECO round on a copy of F1's
-layout, timed by part of the sign-off (record of run F1). The sign-off figures of F1
-are in ``signoff.csv``, written by ``signoff run --record``, and the layout
-picture ``layout.png`` is F1's GDS.
+F1 is ``make signoff`` of commit ``7bacf0b`` from an empty build folder,
+run once without a stop and timed by the sign-off command; F1a and F1b
+were stopped at the tree stage, and E2 is a second ECO round on a copy of
+F1's layout, timed by part of the sign-off (record of run F1).
+
+V1 and V2 run only the ECO stage in rounds on copies of F1's base flow
+results; V1 was stopped in its second round, and V2 is timed by part of
+the sign-off. F3 and F4 are ``make signoff`` from an empty build folder,
+each run once without a stop; F3's commit still held the open item for
+setup, and F4, on the final commit, is the run of record. A run F2 was
+stopped in its flow stages (record of runs F3 and F4). The sign-off
+figures of F4 are in ``signoff.csv``, written by ``signoff run
+--record``, and the layout picture ``layout.png`` is F4's GDS.
