@@ -19,9 +19,11 @@ and changes nothing else that ``make signoff`` reads. A run F2 was started
 on commit ``7c50456`` and stopped in its flow stages, when run V1 showed
 the fault in the ECO stage's chain removal (record of runs V1 and V2).
 
-The flow to the base GDS is unchanged since F1. F3's base ``6_final.odb``
-and ``6_final.v`` are bit-equal to F1's (same MD5), and F3's and F4's ECO
-rounds read the same figures as run V2 on a copy of F1's base results.
+The flow to the base GDS is unchanged since F1. F3's and F4's base
+``6_final.odb`` are bit-equal to F1's (same MD5), as is F3's base
+``6_final.v``; F3's and F4's ECO rounds read the same figures as run V2 on
+a copy of F1's base results, and F3's final ``6_final.odb`` of variant
+``eco`` is bit-equal to F4's.
 
 ECO rounds
 ==========
