@@ -685,17 +685,22 @@ rules of section 5.6 hold for each clone as for the gate.
 Taps. The last trunk buffer of a tile drives the tile's clock gates
 directly, seven at most, with twins beside it from the same input for the
 rest (the library's fanout limit is 8). The registers that no gate stops
-hang on a tap buffer of their own, and the tree builder builds below that
-buffer and below every gate output, at most 8 sinks a leaf.
+hang on a tap buffer of their own (``sg13g2_buf_4``, since it drives only
+the root of its local tree), and the tree builder builds below that buffer
+and below every gate output, at most 8 sinks a leaf.
 
 Gate levels. A register behind two gates takes its clock through both
 gates and the gated trees, so it arrives about 1 ns after a register on
 the same tap that no gate stops. The registers below one gate, or below
 one tap's register buffer, form a group. A group whose mean arrival lies
 more than 0.07 ns ahead of the 95th percentile of all register arrivals
-gets a chain ahead of its root: ``sg13g2_dlygate4sd3_1`` cells of about
-0.62 ns for the coarse part and ``sg13g2_buf_2`` of about 0.14 ns for the
-rest. On a tap's register buffer this chain stands for the gate stack. The
+gets a chain at its root: ``sg13g2_dlygate4sd3_1`` cells of about 0.62 ns
+for the coarse part and ``sg13g2_buf_2`` of about 0.14 ns for the rest. On
+a tap's register buffer this chain stands ahead of the buffer for the gate
+stack. Below a clock gate the chain follows the gate, so that it stops
+with the gate's clock, unless the gate's enable has less than 0.5 ns of
+setup slack beyond the chain's delay. Such a gate keeps the chain ahead of
+its clock input, where it gives the enable the time that it needs. The
 same rule is applied once more to the tree builder's leaves against the
 98th percentile, with 0.10 ns of tolerance. Each chain cell drives one
 input, so it adds no slew below it.

@@ -126,10 +126,12 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
 # The trunk from the port to a tap in each tile of the bands and the macro
 # rows is built before the tree (cts_pre.tcl), with the same number of
 # CLOCK_TRUNK_CELL buffers to every tap, at double width and spacing on
-# Metal4 and Metal5. SRAM clock pins leave the tree there and come back on
+# Metal4 and Metal5. A tap drives only the root of its local tree, so it is
+# a CLOCK_TAP_CELL (a buf_16 there drew 21 uW a tap in run F8). SRAM clock pins leave the tree there and come back on
 # an early tap, SRAM_CLOCK_LEAD ahead of the registers around each macro.
 export PRE_CTS_TCL      = $(FLOW_DIR)/cts_pre.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TAP_CELL   = sg13g2_buf_4
 export SRAM_CLOCK_LEAD  = 0.65
 
 # Tiles per band (columns, rows), each with its own tap of the trunk. A
@@ -139,14 +141,16 @@ export CLOCK_TILES          = band2 4 2 rows 2 1 band1 4 1
 export CLOCK_GATE_CLONE_MIN = 4
 
 # Register groups (below one gate or one tap) that arrive early get a
-# chain of delay cells and buffers ahead of their root, up to the given
-# quantile of all arrivals
+# chain of delay cells and buffers at their root, up to the given quantile
+# of all arrivals. Below a gate whose enable has CLOCK_PAD_ENABLE_SLACK (ns)
+# to spare beyond the chain, the chain follows the gate.
 export CLOCK_DELAY_CELL        = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_STEP        = 0.62
 export CLOCK_PAD_CELL          = sg13g2_buf_2
 export CLOCK_PAD_STEP          = 0.14
 export CLOCK_BALANCE_TOLERANCE = 0.07
 export CLOCK_BALANCE_QUANTILE  = 0.95
+export CLOCK_PAD_ENABLE_SLACK  = 0.5
 
 # Registers that capture the sample bus are balanced this much earlier
 # (ns, slow corner), for the bus's input hold at the fast corner

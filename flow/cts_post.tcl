@@ -422,9 +422,12 @@ proc quantile {values fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
-# Chain of cells ahead of a root's clock input: delay cells for the coarse
-# part, then buffers. Each cell drives one input only, so the chain adds no
-# slew to the tree below.
+# Chain of cells at a root: delay cells for the coarse part, then buffers.
+# Each cell drives one input only, so the chain adds no slew to the tree
+# below. At a clock gate the chain goes after the gate, so that it stops with
+# the gate (ahead of the gates it drew 0.63 mW at idle in run F8), unless the
+# gate's enable lacks CLOCK_PAD_ENABLE_SLACK beyond the chain's delay. The
+# chain ahead of the gate gives the enable the time that it needs.
 proc pad_root {driver early} {
   set coarse [expr {int(floor($early / $::env(CLOCK_DELAY_STEP)))}]
   set fine   [expr {int(round(($early - $coarse * $::env(CLOCK_DELAY_STEP)) / $::env(CLOCK_PAD_STEP)))}]
@@ -432,14 +435,28 @@ proc pad_root {driver early} {
   if {[llength $masters] == 0} {
     set masters [list $::pad_master]
   }
-  set inst  [$driver getInst]
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
+  set inst [$driver getInst]
+  if {![string match *lgcp_* [[$inst getMaster] getName]]} {
+    pad_chain [$inst findITerm A] $masters
+  } elseif {[enable_slack $inst] > $early + $::env(CLOCK_PAD_ENABLE_SLACK)} {
+    pad_output $driver $masters
+    incr ::pads_after
+  } else {
+    pad_chain [$inst findITerm CLK] $masters
+    incr ::pads_ahead
   }
-  pad_chain $input $masters
   return [llength $masters]
 }
+
+proc enable_slack {gate} {
+  set slack [get_property [get_pins [$gate getName]/GATE] slack_max]
+  if {$slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+set ::pads_after 0
+set ::pads_ahead 0
 
 proc pad_chain {input masters} {
   set block [ord::get_db_block]
@@ -458,6 +475,32 @@ proc pad_chain {input masters} {
     incr ::pad_index
   }
   $input connect $net
+}
+
+proc pad_output {output masters} {
+  set block [ord::get_db_block]
+  set loads [$output getNet]
+  lassign [[$output getInst] getLocation] x y
+  set net [odb::dbNet_create $block clock_pad_gate_$::pad_index]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  set count [llength $masters]
+  foreach master $masters {
+    set buffer [odb::dbInst_create $block $master clock_pad_$::pad_index]
+    [$buffer findITerm A] connect $net
+    incr count -1
+    if {$count == 0} {
+      set net $loads
+    } else {
+      set net [odb::dbNet_create $block clock_pad_net_$::pad_index]
+      $net setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr ::pad_index
+  }
 }
 
 set ::pad_master  $pad_cell
@@ -483,7 +526,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     incr padded [pad_root $root $early]
   }
-  puts [format "balance round %d: target %.3f ns, %d groups, %d pad buffers" $round $target [dict size $groups] $padded]
+  puts [format "balance round %d: target %.3f ns, %d groups, %d pad buffers, gates with the chain after %d, ahead %d" \
+    $round $target [dict size $groups] $padded $::pads_after $::pads_ahead]
   estimate_parasitics -placement
   sta::find_timing_cmd 1
   if {$padded == 0} {

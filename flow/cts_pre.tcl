@@ -14,6 +14,7 @@ set_wire_rc -clock -layer Metal4
 
 set clock_net    [[$block findBTerm core_clk] getNet]
 set ::trunk_cell [$db findMaster $::env(CLOCK_TRUNK_CELL)]
+set ::tap_cell   [$db findMaster $::env(CLOCK_TAP_CELL)]
 
 proc um {value} {
   return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
@@ -425,7 +426,7 @@ dict for {tile items} $sinks {
       continue
     }
     set name   clock_tap_${tile}_$kind
-    set buffer [odb::dbInst_create $block $::trunk_cell $name]
+    set buffer [odb::dbInst_create $block $::tap_cell $name]
     set net    [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $leaf
