@@ -25,8 +25,14 @@ FULL_LOAD   = power_ratio.FULL_LOAD
 CLOCK_PORTS = ("core_clk", "apb_pclk")
 TOLERANCE   = 0.01
 
-# the registers that the specification keeps running in every cycle
-REQUIRED = [("front end", "input register"), ("front end", "baseline")]
+# the registers that the specification keeps running at idle, with the
+# upper bits that their own gates stop while they hold still
+REQUIRED = [
+    ("front end", "input register, bits 3:0"),
+    ("front end", "input register, bits 11:4"),
+    ("front end", "baseline, bits 11:0"),
+    ("front end", "baseline, bits 19:12"),
+]
 
 # Registers whose clock runs while their value stands still. A group needs
 # its clock in at most twice as many cycles as its busiest bit toggles,
@@ -34,83 +40,126 @@ REQUIRED = [("front end", "input register"), ("front end", "baseline")]
 CANDIDATES = [
     ("pulse finder", "running sums"),
     ("delay line", "SRAM read data"),
-    ("status counters", "event counters"),
-    ("candidate queue", "ring pointers and count"),
-    ("candidate queue", "SRAM address and enables"),
-    ("timestamp", "byte 1"),
-    ("timestamp", "byte 2"),
-    ("timestamp", "byte 3"),
     ("timestamp", "byte flags and fill"),
-    ("delay line", "guard"),
-    ("APB side", "read data and response"),
-    ("record output", "valid flags"),
-    ("classifier", "classifier pipeline"),
+    ("classifier", "stage control"),
+    ("classifier", "pipeline"),
+    ("candidate queue", "read word order"),
+    ("pairing engine", "limit registers"),
     ("pairing engine", "engine registers"),
+    ("record output", "valid flags"),
+    ("commit, core side", "handshake and enable"),
+    ("snapshot, core side", "handshake"),
+    ("APB side", "handshakes"),
+    ("APB side", "read data and response"),
 ]
 GATE_OVERHEAD = 20e-6
 
 # The pairing engine's registers follow the timestamp while its clock runs,
 # so its need is the share of cycles with work in flight instead.
 WORK_FLAGS = {("pairing engine", "engine registers"):
-              r"u_pairing_engine\.(cur_valid|pend_valid|tag_valid\[0\]|flag_valid|result_valid)\W"}
+              ["u_pairing_engine." + flag for flag in ("cur_valid", "pend_valid", "tag_valid[0]", "flag_valid", "result_valid")]}
 
 # bits of the always-running registers that stand still at idle, each set
 # behind one gate for all channels
 STILL_BITS = [
-    ("front end: input register bits 11:7", r"u_channel\.x\[(7|8|9|10|11)\]"),
-    ("front end: baseline bits 19:12", r"u_channel\.baseline\[(1[2-9])\]"),
+    ("front end: baseline bits 11:8", r"u_channel\.baseline_lower\[(8|9|10|11)\]"),
 ]
 
-# register groups by RTL name, first match wins: unit, group
+# Register groups by RTL name. A rule matches the whole name without its
+# last bit index and cell suffix, and every register must match exactly
+# one rule, so a register that the RTL adds or renames stops the census.
+CHANNEL    = r"u_sample_path\.u_front_end\.g_channel\[\d+\]\.u_channel\."
+FRONT_END  = r"u_sample_path\.u_front_end\."
+SUMMER     = r"u_sample_path\.u_region_summer\."
+MARKS      = r"u_sample_path\.u_total_marks\."
+DELAY      = r"u_sample_path\.u_delay_line\."
+FINDER     = r"u_sample_path\.u_pulse_finder\."
+TIMESTAMP  = r"u_sample_path\.u_timestamp\."
+CLASSIFIER = r"u_sample_path\.u_classifier\."
+QUEUE      = r"u_candidate_queue\."
+MEMORY     = r"u_candidate_queue\.g_memory\[\d+\]\.u_queue\."
+ENGINE     = r"u_pairing_engine\."
+RECORD     = r"u_record_output\."
+SYNC       = r"u_sync_\w+\.(q|sync_stage1|sync_stage2)"
+
 GROUP_RULES = [
-    (r"u_front_end\.g_channel\[\d+\]\.u_channel\.x\[",                        "front end", "input register"),
-    (r"u_front_end\.g_channel\[\d+\]\.u_channel\.baseline\[",                 "front end", "baseline"),
-    (r"u_front_end\.g_channel\[\d+\]\.u_channel\.out\[",                      "front end", "output stage"),
-    (r"u_front_end\.g_channel\[\d+\]\.u_channel\.(hold_count|run_count|releasing)", "front end", "hold and run counters"),
-    (r"u_front_end\.(shift_select|hold|max_width)",                           "front end", "local configuration"),
-    (r"u_region_summer\.g_pair\[",                                            "region summer", "pair sums"),
-    (r"u_region_summer\.g_region\[",                                          "region summer", "region sums"),
-    (r"u_region_summer\.",                                                    "region summer", "activity flags"),
-    (r"u_total_marks\.g_array\[",                                             "total and marks", "array sums"),
-    (r"u_total_marks\.g_transport\[\d+\]\.(first|second)",                    "total and marks", "region transport"),
-    (r"u_total_marks\.g_transport\[\d+\]\.aligned",                           "total and marks", "aligned regions (delay write data)"),
-    (r"u_total_marks\.total\[",                                               "total and marks", "total sum"),
-    (r"u_total_marks\.aligned_total",                                         "total and marks", "aligned total"),
-    (r"u_total_marks\.",                                                      "total and marks", "marks and activity flags"),
-    (r"u_delay_line\.(write_pointer|read_pointer)",                           "delay line", "SRAM pointers"),
-    (r"u_delay_line\.g_delay\[\d+\]\.u_delay\.read_data",                     "delay line", "SRAM read data"),
-    (r"u_delay_line\.",                                                       "delay line", "guard"),
-    (r"u_pulse_finder\.g_running\[",                                          "pulse finder", "running sums"),
-    (r"u_pulse_finder\.(g_integral|prompt|width_count|pulse_start|overlap)",  "pulse finder", "pulse context"),
-    (r"u_pulse_finder\.holding_(start|width|integral|prompt|flags)",          "pulse finder", "holding register"),
-    (r"u_pulse_finder\.",                                                     "pulse finder", "pulse control"),
-    (r"u_timestamp\.aligned_time\[[0-7]\]",                                   "timestamp", "byte 0"),
-    (r"u_timestamp\.aligned_time\[(8|9|1[0-5])\]",                            "timestamp", "byte 1"),
-    (r"u_timestamp\.aligned_time\[(1[6-9]|2[0-3])\]",                         "timestamp", "byte 2"),
-    (r"u_timestamp\.aligned_time\[(2[4-9]|3[01])\]",                          "timestamp", "byte 3"),
-    (r"u_timestamp\.",                                                        "timestamp", "byte flags and fill"),
-    (r"u_classifier\.",                                                       "classifier", "classifier pipeline"),
-    (r"u_queue\.memory_write_data",                                           "candidate queue", "SRAM write data"),
-    (r"u_queue\.read_data",                                                   "candidate queue", "SRAM read data"),
-    (r"u_queue\.",                                                            "candidate queue", "SRAM address and enables"),
-    (r"u_candidate_queue\.",                                                  "candidate queue", "ring pointers and count"),
-    (r"u_pairing_engine\.awake",                                              "pairing engine", "wake flag"),
-    (r"u_pairing_engine\.",                                                   "pairing engine", "engine registers"),
-    (r"u_record_output\.(rec_data|second_beat|buffer_data)",                  "record output", "record data"),
-    (r"u_record_output\.",                                                    "record output", "valid flags"),
-    (r"u_status_counters\.",                                                  "status counters", "event counters"),
+    (CHANNEL + r"x_lower",                                                    "front end", "input register, bits 3:0"),
+    (CHANNEL + r"x_upper",                                                    "front end", "input register, bits 11:4"),
+    (CHANNEL + r"baseline_lower",                                             "front end", "baseline, bits 11:0"),
+    (CHANNEL + r"baseline_upper",                                             "front end", "baseline, bits 19:12"),
+    (CHANNEL + r"out",                                                        "front end", "output stage"),
+    (CHANNEL + r"(hold_count|run_count|releasing)",                           "front end", "hold and run counters"),
+    (FRONT_END + r"(shift_select|hold|max_width)",                            "front end", "local configuration"),
+    (SUMMER + r"g_pair\[\d+\]\.sum",                                          "region summer", "pair sums"),
+    (SUMMER + r"g_region\[\d+\]\.sum",                                        "region summer", "region sums"),
+    (SUMMER + r"g_array\[\d+\]\.(pair_flag|region_flag)",                     "region summer", "activity flags"),
+    (MARKS + r"g_array\[\d+\]\.sum",                                          "total and marks", "array sums"),
+    (MARKS + r"g_transport\[\d+\]\.(first|second)",                           "total and marks", "region transport"),
+    (MARKS + r"g_transport\[\d+\]\.aligned",                                  "total and marks", "aligned regions (delay write data)"),
+    (MARKS + r"total",                                                        "total and marks", "total sum"),
+    (MARKS + r"aligned_total",                                                "total and marks", "aligned total"),
+    (MARKS + r"(start_mark|end_mark|g_array_gate\[\d+\]\.(array|transport|aligned)_flag)",
+                                                                              "total and marks", "marks and activity flags"),
+    (DELAY + r"(write_lower|read_lower)",                                     "delay line", "SRAM pointers, bits 3:0"),
+    (DELAY + r"(write_upper|read_upper)",                                     "delay line", "SRAM pointers, bits 7:4"),
+    (DELAY + r"g_delay\[\d+\]\.u_delay\.read_data",                           "delay line", "SRAM read data"),
+    (DELAY + r"(pretrigger|written|guard)",                                   "delay line", "guard"),
+    (DELAY + r"quiet",                                                        "delay line", "quiet counts"),
+    (FINDER + r"g_running\[\d+\]\.sum",                                       "pulse finder", "running sums"),
+    (FINDER + r"(g_integral\[\d+\]\.(value|overflow)|prompt|width_count|pulse_start|overlap)",
+                                                                              "pulse finder", "pulse context"),
+    (FINDER + r"holding_(start|width|integral|prompt|flags)",                 "pulse finder", "holding register"),
+    (FINDER + r"(pulse_open|waiting_low|previous_valid|since_end|holding_full)",
+                                                                              "pulse finder", "pulse control"),
+    (TIMESTAMP + r"time_lower",                                               "timestamp", "low byte"),
+    (TIMESTAMP + r"time_upper",                                               "timestamp", "upper bytes"),
+    (TIMESTAMP + r"(full_lower|full_upper|fill)",                             "timestamp", "byte flags and fill"),
+    (CLASSIFIER + r"(spacing|summed_valid|scaled_valid|product_valid|result_valid)",
+                                                                              "classifier", "stage control"),
+    (CLASSIFIER + r"(candidate_start|width|prompt|overlap|long_pulse|region_saturated|top_sum|bottom_sum"
+                  r"|winner_value|winner_index|total|difference|bright|saturated|ratio_low|ratio_high"
+                  r"|asymmetry_low|asymmetry_high|s1|gas|top_record|bottom_record)",
+                                                                              "classifier", "pipeline"),
+    (MEMORY + r"memory_write_data",                                           "candidate queue", "SRAM write data"),
+    (MEMORY + r"read_data",                                                   "candidate queue", "SRAM read data"),
+    (MEMORY + r"(memory_address|memory_enable|write_enable|read_enable|read_returning)",
+                                                                              "candidate queue", "SRAM address and enables"),
+    (QUEUE + r"(head|tail|count)",                                            "candidate queue", "ring pointers and count"),
+    (QUEUE + r"parity_(issued|accessed|read)",                                "candidate queue", "read word order"),
+    (ENGINE + r"awake",                                                       "pairing engine", "wake flag"),
+    (ENGINE + r"(retire_limit|limit_known|result_old|result_start)",          "pairing engine", "limit registers"),
+    (ENGINE + r"(pend_valid|pend_key|pend_area|pend_s1_entry|fetch_issued|cur_valid|cur_entry|cur_key"
+              r"|cur_payload|next_valid|next_entry|next_key|next_payload|cursor|walk_entry|low|high"
+              r"|window_s1|last_s1|low_stop|high_stop|low_issued|high_issued|prefer_low|low_bound|high_bound"
+              r"|credit|credit_s1|probe_entry|probe_issued|prefer_probe|hold_valid|hold_start|hold_s1"
+              r"|result_valid|result_pair|classified_start|drift_min_used|drift_max_used|unscanned"
+              r"|tag_valid|tag_kind|tag_entry|first_entry|flag_valid|flag_low|flag_entry|flag_below"
+              r"|flag_above|flag_s1|linger)",                                 "pairing engine", "engine registers"),
+    (RECORD + r"(rec_data|second_beat|buffer_data)",                          "record output", "record data"),
+    (RECORD + r"(rec_valid|rec_last|buffer_valid)",                           "record output", "valid flags"),
+    (r"u_status_counters\.(g_single\[\d+\]\.single_count|single_count|candidates|pairs|drop_busy"
+     r"|drop_full|aborted|discarded)",                                        "status counters", "event counters"),
     (r"u_commit_core\.staging",                                               "commit, core side", "staging"),
     (r"u_commit_core\.shadow",                                                "commit, core side", "shadows"),
-    (r"u_commit_core\.",                                                      "commit, core side", "handshake and enable"),
-    (r"u_snapshot_core\.hold\[",                                              "snapshot, core side", "holding register"),
-    (r"u_snapshot_core\.",                                                    "snapshot, core side", "handshake"),
-    (r"u_apb_bank\.u_snapshot\.(snapshot|staging)\[",                         "APB side", "snapshot registers"),
-    (r"u_apb_bank\.(u_commit|u_snapshot)\.",                                  "APB side", "handshakes"),
-    (r"u_apb_bank\.(prdata|pready|pslverr|\w+_access)",                       "APB side", "read data and response"),
-    (r"u_apb_bank\.",                                                         "APB side", "configuration registers"),
-    (r"u_core_reset\.",                                                       "resets", "core reset synchronizer"),
-    (r"u_apb_reset\.",                                                        "resets", "APB reset synchronizer"),
+    (r"u_commit_core\.(acknowledge|applied|check_count|checking|enabled|" + SYNC + ")",
+                                                                              "commit, core side", "handshake and enable"),
+    (r"u_snapshot_core\.hold",                                                "snapshot, core side", "holding register"),
+    (r"u_snapshot_core\.(acknowledge|" + SYNC + ")",                          "snapshot, core side", "handshake"),
+    (r"u_apb_bank\.u_snapshot\.(snapshot|staging)",                           "APB side", "snapshot registers"),
+    (r"u_apb_bank\.(u_commit\.(request|waiting_low|" + SYNC + r")"
+     r"|u_snapshot\.(request|checking|check_count|waiting_low|valid|lost|" + SYNC + "))",
+                                                                              "APB side", "handshakes"),
+    (r"u_apb_bank\.(write_enable|commit_go_access|snapshot_go_access|pslverr)", "APB side", "access decode"),
+    (r"u_apb_bank\.(prdata|pready)",                                          "APB side", "read data and response"),
+    (r"u_apb_bank\.(control_enable|control_load_time|k|hold|channel_threshold|start_threshold|end_threshold"
+     r"|lookback|prompt|ratio|asymmetry|drift_min|drift_max|max_width|time_load)",
+                                                                              "APB side", "configuration registers"),
+    (r"u_core_reset\.u_sync\.(q|sync_stage1|sync_stage2)",                    "resets", "core reset synchronizer"),
+    (r"u_apb_reset\.u_sync\.(q|sync_stage1|sync_stage2)",                     "resets", "APB reset synchronizer"),
 ]
+
+# gates above gates of several units
+UPPER_GATES = "upper gates"
 
 MACRO_INPUTS = "SRAM inputs"
 GATE_ENABLES = "clock gate enables"
@@ -122,15 +171,26 @@ def fail(message):
     raise power_ratio.StepError(message)
 
 
+def register_name(name):
+    return re.fullmatch(r"(.*?)(\[\d+\])?(\$\w+)?", name).group(1)
+
+
 def group_of(name):
-    for pattern, unit, group in GROUP_RULES:
-        if re.search(pattern, name):
-            return unit, group
-    fail(f"register {name} matches no group")
+    register = register_name(name)
+    found = [(unit, group) for pattern, unit, group in GROUP_RULES if re.fullmatch(pattern, register)]
+    if not found:
+        fail(f"register {name} matches no group")
+    if len(found) > 1:
+        fail(f"register {name} matches groups " + " and ".join(f"{unit}: {group}" for unit, group in found))
+    return found[0]
 
 
 def unit_of_macro(name):
-    return "delay line" if "u_delay_line" in name else "candidate queue"
+    if ".u_delay_line." in name:
+        return "delay line"
+    if name.startswith("u_candidate_queue."):
+        return "candidate queue"
+    fail(f"macro {name} is in neither the delay line nor the candidate queue")
 
 
 def gate_kind(name):
@@ -391,18 +451,20 @@ def tree_shares(structure, segment_of, sink_segment, parent, power):
     for gate in gates:
         registers(gate)
 
+    # A gate below another gate receives a share per register already, so
+    # only its own power is divided among its registers.
     share = {}
     lost = 0.0
-    stack = [(root, 0.0) for root in children[None]]
+    stack = [(root, 0.0, False) for root in children[None]]
     while stack:
-        node, incoming = stack.pop()
+        node, incoming, per_register = stack.pop()
         own = power.get(structure.name(node), 0.0)
         if node in gates:
             sinks = registers_below[node]
             if sinks == 0:
-                lost += incoming + own
+                lost += own if per_register else incoming + own
                 continue
-            carry = (incoming + own) / sinks
+            carry = incoming + own / sinks if per_register else (incoming + own) / sinks
         elif below_gate(node):
             sinks = registers_below.get(node) or registers(node)
             if sinks == 0:
@@ -417,7 +479,7 @@ def tree_shares(structure, segment_of, sink_segment, parent, power):
         for key in leaves[node]:
             share[key] = carry
         for child in children[node]:
-            stack.append((child, carry))
+            stack.append((child, carry, node in gates or below_gate(node)))
     return share, lost
 
 
@@ -454,14 +516,8 @@ def census(arguments):
     liberty_files = [power_ratio.STDCELL_LIBERTY] + [power_ratio.SRAM_LIBERTY.format(macro) for macro in macros]
     liberty = power_ratio.read_liberty_pins(liberty_files)
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-        jobs = []
-        for run in RUNS:
-            os.makedirs(os.path.join(folder, run), exist_ok=True)
-            jobs.append(pool.submit(run_sta, os.path.join(folder, run), netlist_path, spef, liberty_files, saifs[run]))
-        for job in jobs:
-            job.result()
-
+    # Names are checked before the power runs, so that a register that
+    # no rule knows stops the census at once.
     netlist = power_ratio.Netlist(netlist_path)
     structure = Structure(netlist, liberty, macros)
     segment_of, sink_segment, parent = structure.clock_network()
@@ -481,18 +537,43 @@ def census(arguments):
             labels[index] = group_of(name)
         elif cell in macros:
             labels[index] = (unit_of_macro(name), "SRAM macros")
+
+    # A gate that clocks registers goes to their most common unit. A gate
+    # above other gates goes to the unit of every register below it, or to
+    # the upper gates when they are of several units.
     gate_registers = collections.defaultdict(list)
+    gate_reach = collections.defaultdict(set)
     for index, gate in gate_of.items():
-        if gate is not None and index in labels:
-            gate_registers[gate].append(index)
+        if gate is None or index not in labels:
+            continue
+        gate_registers[gate].append(index)
+        node = gate
+        while node is not None:
+            if "gcp" in structure.cell(node):
+                gate_reach[node].add(labels[index][0])
+            node = parent[node]
     for gate in (node for node in segment_of if "gcp" in structure.cell(node)):
         behind = gate_registers.get(gate)
-        if not behind:
+        if behind:
+            unit = collections.Counter(labels[index][0] for index in behind).most_common(1)[0][0]
+        elif len(gate_reach[gate]) == 1:
+            unit = next(iter(gate_reach[gate]))
+        elif gate_reach[gate]:
+            unit = UPPER_GATES
+        else:
             fail(f"clock gate {structure.name(gate)} clocks no register")
-        labels[gate] = collections.Counter(labels[index][0] for index in behind).most_common(1)[0][0], "clock gate"
+        labels[gate] = unit, "clock gate"
     logic = attribute_logic(structure, labels)
 
     # per workload
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads) as pool:
+        jobs = []
+        for run in RUNS:
+            os.makedirs(os.path.join(folder, run), exist_ok=True)
+            jobs.append(pool.submit(run_sta, os.path.join(folder, run), netlist_path, spef, liberty_files, saifs[run]))
+        for job in jobs:
+            job.result()
+
     results = {}
     for run in RUNS:
         run_folder = os.path.join(folder, run)
@@ -665,7 +746,7 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
                     + [f"{row[run]['clocked']:.0%}" for run in RUNS] + [f"{row['idle']['data']:.3f}"])
     lines.append("Register groups, clocking and idle data activity (toggles per register per cycle):")
     lines += table(["Group", "Count", "Clock gate", "Idle", "Partial", "Sustained", "Idle Q"],
-                   rows, [54, 5, 34, 4, 7, 9, 6], left=3)
+                   rows, [54, 5, max(len(row[2]) for row in rows), 4, 7, 9, 6], left=3)
     lines.append("")
 
     # power table
@@ -783,9 +864,15 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
             values = figures[key][run]
             needed = min(1.0, 2 * values["busiest"])
             if key in WORK_FLAGS:
-                pins = results[run]["pins"]
-                needed = min(1.0, sum(duty for pin, (density, duty) in pins.items()
-                                      if pin.endswith("/Q") and re.search(WORK_FLAGS[key], pin)))
+                duties = {}
+                for index in members[key]:
+                    flag = re.sub(r"\$\w+$", "", structure.name(index))
+                    if flag in WORK_FLAGS[key]:
+                        duties[flag] = results[run]["pins"][f"{structure.name(index)}/Q"][1]
+                missing = sorted(set(WORK_FLAGS[key]) - set(duties))
+                if missing:
+                    fail(f"work flags {', '.join(missing)} not among the registers of {key[0]}: {key[1]}")
+                needed = min(1.0, sum(duties.values()))
             clocked = values["clocked"]
             fraction = (clocked - needed) / clocked if clocked > needed else 0.0
             saving[run] = (values["clock"] + values["tree"]) * fraction - GATE_OVERHEAD
@@ -807,8 +894,7 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
             root_saving[run] += results[run]["instances"][structure.name(node)][3] * (1 - busiest)
     savings["tree: branches that lead only to gates"] = root_saving
     for name, pattern in STILL_BITS:
-        indices = [index for index in members[REQUIRED[0]] + members[REQUIRED[1]]
-                   if re.search(pattern, structure.name(index))]
+        indices = [index for key in REQUIRED for index in members[key] if re.search(pattern, structure.name(index))]
         if not indices:
             fail(f"no register matches {pattern}")
         saving = {}
