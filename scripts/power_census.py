@@ -158,6 +158,27 @@ GROUP_RULES = [
     (r"u_apb_reset\.u_sync\.(q|sync_stage1|sync_stage2)",                     "resets", "APB reset synchronizer"),
 ]
 
+# Clock-tree cells by instance name and cell, from the tree stage (trunk,
+# taps, twins, gate buffers, repeaters, balance chains, SRAM clocks), the
+# tree builder (clkbuf, delaybuf) and the ECO stage. The gates and their
+# clones are parts of their own.
+BUFFER = r"sg13g2_(buf|inv)_\d+"
+DELAY  = r"sg13g2_dlygate4sd\d_1"
+
+TREE_PARTS = [
+    (r"clock_trunk_(root|\d+)",        BUFFER, "trunk"),
+    (r"clock_tap_\w+",                 BUFFER, "tile taps"),
+    (r"clock_pad_\d+",                 DELAY,  "balance chains, delay cells"),
+    (r"clock_pad_\d+",                 BUFFER, "balance chains, buffers"),
+    (r"(clkbuf|delaybuf)_\S+",         BUFFER, "tree builder's buffers"),
+    (r"clock_twin_buffer_\d+",         BUFFER, "twin buffers"),
+    (r"clock_gate_buffer_\d+",         BUFFER, "gate buffers"),
+    (r"clock_repeater_\d+",            BUFFER, "repeaters"),
+    (r"sram_clock_buffer_\d+",         BUFFER, "SRAM clock buffers"),
+    (r"eco_\S+",                       BUFFER, "ECO buffers"),
+]
+GATE_PARTS = ("clock gates", "clock gate clones")
+
 # gates above gates of several units
 UPPER_GATES = "upper gates"
 
@@ -182,6 +203,15 @@ def group_of(name):
         fail(f"register {name} matches no group")
     if len(found) > 1:
         fail(f"register {name} matches groups " + " and ".join(f"{unit}: {group}" for unit, group in found))
+    return found[0]
+
+
+def part_of(name, cell):
+    if "gcp" in cell:
+        return GATE_PARTS[1] if re.search(r"_clone_\d+$", name) else GATE_PARTS[0]
+    found = [part for pattern, cells, part in TREE_PARTS if re.fullmatch(pattern, name) and re.fullmatch(cells, cell)]
+    if len(found) != 1:
+        fail(f"clock-tree cell {name} ({cell}) matches {len(found)} parts of the tree")
     return found[0]
 
 
@@ -516,11 +546,12 @@ def census(arguments):
     liberty_files = [power_ratio.STDCELL_LIBERTY] + [power_ratio.SRAM_LIBERTY.format(macro) for macro in macros]
     liberty = power_ratio.read_liberty_pins(liberty_files)
 
-    # Names are checked before the power runs, so that a register that
-    # no rule knows stops the census at once.
+    # Names are checked before the power runs, so that a register or tree
+    # cell that no rule knows stops the census at once.
     netlist = power_ratio.Netlist(netlist_path)
     structure = Structure(netlist, liberty, macros)
     segment_of, sink_segment, parent = structure.clock_network()
+    part = {node: part_of(structure.name(node), structure.cell(node)) for node in segment_of}
 
     # labels of registers, macros and gates
     labels = {}
@@ -602,7 +633,7 @@ def census(arguments):
         results[run] = {"instances": instances, "clock_pin": clock_pin, "pins": pins, "groups": groups,
                         "share": share, "lost": lost}
 
-    return write_report(arguments, folder, structure, labels, logic, gate_of, segment_of, sink_segment,
+    return write_report(arguments, folder, structure, labels, logic, gate_of, segment_of, part, sink_segment,
                         results, frequency, spans, netlist_path, spef)
 
 
@@ -619,7 +650,7 @@ def table(header, rows, widths, left=1):
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
-def write_report(arguments, folder, structure, labels, logic, gate_of, segment_of, sink_segment,
+def write_report(arguments, folder, structure, labels, logic, gate_of, segment_of, part, sink_segment,
                  results, frequency, spans, netlist_path, spef):
     mw = 1e3
     groups = collections.OrderedDict()
@@ -682,19 +713,30 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
     unreached = [index for index in range(len(structure.netlist.instances))
                  if index not in labels and index not in logic and index not in tree_cells]
 
-    # clock-tree segments
-    segments = collections.OrderedDict()
-    for port in CLOCK_PORTS:
-        segments[f"{port}, above the gates"] = None
-    for node in sorted(segment_of, key=lambda node: segment_of[node]):
-        segments.setdefault(segment_of[node], None)
-    segment_rows = {}
-    for segment in segments:
-        nodes = [node for node in segment_of if segment_of[node] == segment]
+    # clock-tree segments: above the gates one row for each part of the tree,
+    # below them one for each kind of gate with its clones and tree
+    order = [name for _, _, name in TREE_PARTS] + list(GATE_PARTS)
+
+    def row_of(node, segment):
+        if not segment.endswith("above the gates"):
+            return segment
+        return f"{segment}: {part[node] if node is not None else 'port'}"
+
+    members_of = collections.defaultdict(list)
+    for node, segment in segment_of.items():
+        members_of[row_of(node, segment)].append(node)
+    pins_of = collections.Counter(row_of(driver, segment) for key, (segment, driver) in sink_segment.items())
+    above = sorted((name for name in set(members_of) | set(pins_of) if "above the gates" in name),
+                   key=lambda name: (CLOCK_PORTS.index(name.split(",")[0]),
+                                     order.index(name.split(": ")[1]) if name.split(": ")[1] in order else -1))
+    below = sorted(name for name in set(members_of) | set(pins_of) if "above the gates" not in name)
+    segment_rows = collections.OrderedDict()
+    for segment in above + below:
+        nodes = members_of.get(segment, [])
         gates = [node for node in nodes if "gcp" in structure.cell(node)]
-        buffers = len(nodes) - len(gates)
-        pins = sum(1 for key, (name, driver) in sink_segment.items() if name == segment)
-        row = {"gates": len(gates), "buffers": buffers, "pins": pins}
+        clones = [node for node in gates if part[node] == GATE_PARTS[1]]
+        row = {"gates": len(gates) - len(clones), "clones": len(clones), "buffers": len(nodes) - len(gates),
+               "pins": pins_of.get(segment, 0)}
         for run in RUNS:
             result = results[run]
             row[run] = sum(result["instances"][structure.name(node)][3] for node in nodes)
@@ -707,6 +749,19 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
                                  for pin in ("X", "Y")) > 0]
             row[run, "switching"] = len(switching)
         segment_rows[segment] = row
+
+    # the whole tree by part, above and below the gates
+    part_rows = collections.OrderedDict()
+    for port in CLOCK_PORTS:
+        for name in order:
+            nodes = [node for node in segment_of if part[node] == name and structure.port_of[node] == port]
+            if not nodes:
+                continue
+            row = {"above": sum(1 for node in nodes if segment_of[node].endswith("above the gates"))}
+            row["below"] = len(nodes) - row["above"]
+            for run in RUNS:
+                row[run] = sum(results[run]["instances"][structure.name(node)][3] for node in nodes)
+            part_rows[port, name] = row
 
     # totals and sum check
     lines = []
@@ -779,16 +834,25 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
     rows = []
     for segment, row in segment_rows.items():
         name = segment.replace("u_sample_path.", "").replace("u_cell", "")
-        rows.append([name, f"{row['gates']}", f"{row['buffers']}", f"{row['pins']}"]
+        rows.append([name, f"{row['gates']}", f"{row['clones']}", f"{row['buffers']}", f"{row['pins']}"]
                     + [f"{row[run, 'enable']:.0%}" if (run, "enable") in row else "100%" for run in RUNS]
                     + [f"{row[run] * mw:.3f}" for run in RUNS])
-    totals = ["sum", f"{sum(r['gates'] for r in segment_rows.values())}", f"{sum(r['buffers'] for r in segment_rows.values())}",
-              f"{sum(r['pins'] for r in segment_rows.values())}", "", "", ""] \
-             + [f"{sum(r[run] for r in segment_rows.values()) * mw:.3f}" for run in RUNS]
+    totals = ["sum"] + [f"{sum(r[name] for r in segment_rows.values())}" for name in ("gates", "clones", "buffers", "pins")] \
+             + ["", "", ""] + [f"{sum(r[run] for r in segment_rows.values()) * mw:.3f}" for run in RUNS]
     rows.append(totals)
-    lines.append("Clock tree by segment (gates, buffers, clock pins of registers and macros, enabled cycles, power mW):")
-    lines += table(["Segment", "Gates", "Buffers", "Pins", "Idle", "Partial", "Sustained", "Idle", "Partial", "Sustained"],
-                   rows, [62, 5, 7, 5, 4, 7, 9, 6, 7, 9])
+    lines.append("Clock tree by segment (gates, clones, buffers, clock pins of registers and macros, enabled cycles,")
+    lines.append("power mW); above the gates by part of the tree, below them by kind of gate with its clones and tree:")
+    lines += table(["Segment", "Gates", "Clones", "Buffers", "Pins", "Idle", "Partial", "Sustained", "Idle", "Partial",
+                    "Sustained"], rows, [70, 5, 6, 7, 5, 4, 7, 9, 6, 7, 9])
+    lines.append("")
+
+    rows = []
+    for (port, name), row in part_rows.items():
+        rows.append([f"{port}: {name}", f"{row['above']}", f"{row['below']}"] + [f"{row[run] * mw:.3f}" for run in RUNS])
+    rows.append(["sum", f"{sum(r['above'] for r in part_rows.values())}", f"{sum(r['below'] for r in part_rows.values())}"]
+                + [f"{sum(r[run] for r in part_rows.values()) * mw:.3f}" for run in RUNS])
+    lines.append("Clock tree by part (cells above and below the gates, power mW):")
+    lines += table(["Part", "Above", "Below", "Idle", "Partial", "Sustained"], rows, [40, 5, 5, 7, 7, 9])
     lines.append("")
     for run in RUNS:
         switching = sum(row[run, "switching"] for row in segment_rows.values())
