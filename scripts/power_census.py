@@ -179,8 +179,30 @@ TREE_PARTS = [
 ]
 GATE_PARTS = ("clock gates", "clock gate clones")
 
+# units of the power report's unit table by the units of the register
+# groups; the clock tree and gates and everything else fill their own rows
+TREE_UNIT  = "Clock tree and gates"
+OTHER_UNIT = "Everything else"
+UNIT_TABLE = [
+    ("Front ends",      ("front end",)),
+    (TREE_UNIT,         ()),
+    ("Pulse finder",    ("pulse finder",)),
+    ("Pairing engine",  ("pairing engine",)),
+    ("Total and marks", ("total and marks",)),
+    ("Region summer",   ("region summer",)),
+    ("Classifier",      ("classifier",)),
+    ("Delay line",      ("delay line",)),
+    ("Candidate queue", ("candidate queue",)),
+    ("Record output",   ("record output",)),
+    (OTHER_UNIT,        ()),
+]
+
 # gates above gates of several units
 UPPER_GATES = "upper gates"
+
+# the census against the power-ratio script's total of the same activity,
+# which comes from the same netlist, parasitics and span
+RATIO_TOLERANCE = 0.001
 
 MACRO_INPUTS = "SRAM inputs"
 GATE_ENABLES = "clock gate enables"
@@ -529,13 +551,20 @@ def census(arguments):
     for run, path in saifs.items():
         power_ratio.need_file(path, f"span activity of {run} (run the power-ratio script first)")
     spans = {}
+    ratio_totals = None
+    power_ratio.need_file(os.path.join(activity, "power_ratio.txt"), "power-ratio report")
     with open(os.path.join(activity, "power_ratio.txt")) as file:
         for line in file:
             match = re.match(r"^\s+(\w+)\s+cycles\s+(\d+) to\s+(\d+)", line)
             if match:
                 spans[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+            match = re.match(r"^\s+standard cells\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s*$", line)
+            if match:
+                ratio_totals = {run: float(value) / 1e3 for run, value in zip(RUNS, match.groups())}
     if set(spans) != set(RUNS):
         fail(f"spans of {sorted(set(RUNS) - set(spans))} not found in {activity}/power_ratio.txt")
+    if ratio_totals is None:
+        fail(f"standard-cell totals not found in {activity}/power_ratio.txt")
 
     period_ns, _, macros = power_ratio.read_design()
     macros = set(macros)
@@ -634,7 +663,7 @@ def census(arguments):
                         "share": share, "lost": lost}
 
     return write_report(arguments, folder, structure, labels, logic, gate_of, segment_of, part, sink_segment,
-                        results, frequency, spans, netlist_path, spef)
+                        results, frequency, spans, ratio_totals, netlist_path, spef)
 
 
 # ================================================================
@@ -651,7 +680,7 @@ def table(header, rows, widths, left=1):
 
 
 def write_report(arguments, folder, structure, labels, logic, gate_of, segment_of, part, sink_segment,
-                 results, frequency, spans, netlist_path, spef):
+                 results, frequency, spans, ratio_totals, netlist_path, spef):
     mw = 1e3
     groups = collections.OrderedDict()
     for pattern, unit, group in GROUP_RULES:
@@ -786,11 +815,34 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
         check[run] = (standard, registers, logic_total, tree, other, summed, residual)
         if abs(residual) > TOLERANCE:
             fail(f"{run}: census sums to {summed * mw:.3f} mW against report_power's {standard * mw:.3f} mW")
+        if abs(summed - ratio_totals[run]) > RATIO_TOLERANCE * ratio_totals[run]:
+            fail(f"{run}: census sums to {summed * mw:.4f} mW against the power-ratio total of "
+                 f"{ratio_totals[run] * mw:.4f} mW")
         lines.append(f"sum check {RUN_LABELS[run]:<10} registers {registers * mw:8.3f}  logic {logic_total * mw:8.3f}"
                      f"  tree and gates {tree * mw:8.3f}  other {other * mw:6.3f}  sum {summed * mw:8.3f}"
                      f"  report_power {standard * mw:8.3f} mW  residual {residual:+.4%}"
                      f"  tree share lost {result['lost'] * mw:.4f} mW")
     lines.append(f"unattributed cells: {len(unreached)} ({', '.join(sorted(collections.Counter(structure.cell(i) for i in unreached)))})")
+    lines.append("")
+
+    # unit table: registers with their fan-in logic by unit, the tree apart
+    unit_of_group = {unit: name for name, units in UNIT_TABLE for unit in units}
+    unit_power = collections.OrderedDict((name, collections.Counter()) for name, _ in UNIT_TABLE)
+    for run in RUNS:
+        for key, row in figures.items():
+            values = row[run]
+            unit_power[unit_of_group.get(key[0], OTHER_UNIT)][run] += values["clock"] + values["register"] + values["logic"]
+        for key, values in logic_only.items():
+            unit_power[unit_of_group.get(key[0], OTHER_UNIT)][run] += values[run]
+        unit_power[TREE_UNIT][run] += check[run][3]
+        unit_power[OTHER_UNIT][run] += check[run][4]
+    rows = [[name] + [f"{values[run] * mw:.3f}" for run in RUNS] for name, values in unit_power.items()]
+    rows.append(["Standard cells"] + [f"{sum(values[run] for values in unit_power.values()) * mw:.3f}" for run in RUNS])
+    rows.append(["Power-ratio total"] + [f"{ratio_totals[run] * mw:.3f}" for run in RUNS])
+    lines.append("Standard-cell power by unit, mW (fan-in logic with its registers, the tree and gates apart):")
+    lines += table(["Unit", "Idle", "Partial", "Sustained"], rows, [24, 8, 8, 9])
+    others = sorted(({key[0] for key in figures} | {key[0] for key in logic_only}) - set(unit_of_group))
+    lines.append(f"{OTHER_UNIT.lower()}: " + "; ".join(others + ["tie cells"]))
     lines.append("")
 
     # structure table
