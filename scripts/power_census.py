@@ -179,8 +179,7 @@ TREE_PARTS = [
 ]
 GATE_PARTS = ("clock gates", "clock gate clones")
 
-# units of the power report's unit table by the units of the register
-# groups; the clock tree and gates and everything else fill their own rows
+# rows of the power report's unit table by the units of the register groups
 TREE_UNIT  = "Clock tree and gates"
 OTHER_UNIT = "Everything else"
 UNIT_TABLE = [
@@ -742,8 +741,8 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
     unreached = [index for index in range(len(structure.netlist.instances))
                  if index not in labels and index not in logic and index not in tree_cells]
 
-    # clock-tree segments: above the gates one row for each part of the tree,
-    # below them one for each kind of gate with its clones and tree
+    # clock-tree segments, one row for each part of the tree above the gates
+    # and one for each kind of gate with its clones and tree below them
     order = [name for _, _, name in TREE_PARTS] + list(GATE_PARTS)
 
     def row_of(node, segment):
@@ -825,7 +824,7 @@ def write_report(arguments, folder, structure, labels, logic, gate_of, segment_o
     lines.append(f"unattributed cells: {len(unreached)} ({', '.join(sorted(collections.Counter(structure.cell(i) for i in unreached)))})")
     lines.append("")
 
-    # unit table: registers with their fan-in logic by unit, the tree apart
+    # unit table, with the tree apart
     unit_of_group = {unit: name for name, units in UNIT_TABLE for unit in units}
     unit_power = collections.OrderedDict((name, collections.Counter()) for name, _ in UNIT_TABLE)
     for run in RUNS:
