@@ -514,28 +514,88 @@ dict for {root times} $groups {
   puts [format "%-70s %5d %7.3f %7.3f %7.3f" [[$root getInst] getName] [llength $times] \
     [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
 }
-for {set round 1} {$round <= 3} {incr round} {
+# Group roots above a root on its clock path
+proc group_ancestors {root} {
+  set inst  [$root getInst]
+  set input [expr {[string match *lgcp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set net   [[$inst findITerm $input] getNet]
+  set above {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match *lgcp_* $name]} {
+      lappend above $driver
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} $name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $above
+}
+
+# A chain at a gate delays every group below that gate too, so a group
+# whose gate stack gets a chain in the same round waits for the next round
+# and is measured again. In run F10 groups and leaves padded together below
+# one another put the pairing engine's launch registers 0.3 ns late.
+for {set round 1} {$round <= 4} {incr round} {
   if {$round > 1} {
     set groups [register_groups]
   }
-  set padded 0
+  set early_roots {}
   dict for {root times} $groups {
     set early [expr {$target - [lead_of $root] - [mean $times]}]
-    if {$early <= $tolerance} {
+    if {$early > $tolerance} {
+      dict set early_roots $root $early
+    }
+  }
+  set padded   0
+  set deferred 0
+  dict for {root early} $early_roots {
+    set nested 0
+    foreach above [group_ancestors $root] {
+      if {[dict exists $early_roots $above]} {
+        set nested 1
+        break
+      }
+    }
+    if {$nested} {
+      incr deferred
       continue
     }
     incr padded [pad_root $root $early]
   }
-  puts [format "balance round %d: target %.3f ns, %d groups, %d pad buffers, gates with the chain after %d, ahead %d" \
-    $round $target [dict size $groups] $padded $::pads_after $::pads_ahead]
+  puts [format "balance round %d: target %.3f ns, %d groups, %d pad buffers, %d groups deferred, gates with the chain after %d, ahead %d" \
+    $round $target [dict size $groups] $padded $deferred $::pads_after $::pads_ahead]
   estimate_parasitics -placement
   sta::find_timing_cmd 1
   if {$padded == 0} {
     break
   }
 }
+
 # Leaves of the tree builder that still arrive early against the latest
 # registers get a chain of their own
+# A tree buffer that drives buffers beside its registers is no leaf: a
+# chain there would delay the leaves below it as well
+proc drives_registers_only {driver} {
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1|slgcp_\d+|lgcp_\d+)$} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc leaf_groups {} {
   set leaves {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -549,7 +609,7 @@ proc leaf_groups {} {
     }
     set leaf [$driver getInst]
     if {![regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} [[$leaf getMaster] getName]] || \
-        [string match clock_tap_* [$leaf getName]]} {
+        [string match clock_tap_* [$leaf getName]] || ![drives_registers_only $driver]} {
       continue
     }
     dict lappend leaves $driver [slow_arrival $pin]

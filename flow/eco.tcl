@@ -295,6 +295,11 @@ dict for {id slew} $clock_named {
 }
 step_done "parasitics, report"
 
+# The last round's result is measured as each round measures its source
+if {$::env(ECO_ROUND) eq "measure"} {
+  exit
+}
+
 # A later round whose source already meets the sign-off margins (setup
 # at the slow corner, hold at the fast one, zero elsewhere), with no slew
 # or capacitance violator and no clock net named, makes no edit: it passes
