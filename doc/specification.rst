@@ -700,10 +700,13 @@ a tap's register buffer this chain stands ahead of the buffer for the gate
 stack. Below a clock gate the chain follows the gate, so that it stops
 with the gate's clock, unless the gate's enable has less than 0.5 ns of
 setup slack beyond the chain's delay. Such a gate keeps the chain ahead of
-its clock input, where it gives the enable the time that it needs. The
-same rule is applied once more to the tree builder's leaves against the
-98th percentile, with 0.10 ns of tolerance. Each chain cell drives one
-input, so it adds no slew below it.
+its clock input, where it gives the enable the time that it needs. A
+group whose gate stack gets a chain in the same round waits for the next
+round and is measured again, since that chain delays it too. The same rule
+is applied once more to the tree builder's leaves against the 98th
+percentile, with 0.10 ns of tolerance, where a leaf is a tree buffer that
+drives register clock pins only. Each chain cell drives one input, so it
+adds no slew below it.
 
 Sample-bus registers. The registers that capture ``adc_sample`` have their
 own register tap in each tile, and their groups and leaves are balanced
@@ -783,10 +786,14 @@ Estimated wires on the edited nets read faster than the routed ones, so
 the stage runs in three rounds. Each later round reads the finished block
 of the round before and the parasitics that the sign-off command extracts
 from it, and repairs what that round's routing took back. A later round
-whose source meets setup and hold at the slow and fast corners, with no
-slew or capacitance violator and no clock net over 135 ps, makes no edit
-and passes its source on. A round whose edits change no net keeps every
-wire. The last round's block, streamed to GDS, is the signed-off layout.
+whose source meets the setup goal of +0.25 ns at the slow corner and the
+hold goal of +0.035 ns at the fast corner, with no slew or capacitance
+violator and no clock net over 135 ps, makes no edit and passes its source
+on. A round whose edits change no net keeps every wire. A round can also
+lose more in routing than its repair gained, so the last round's block is
+extracted and timed as each round times its source. Of the three results,
+the one that meets sign-off's own limits and the hold goal with the most
+setup slack at the slow corner, streamed to GDS, is the signed-off layout.
 
 8 Power
 =======
