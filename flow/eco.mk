@@ -43,7 +43,14 @@ define eco_round
 	  ECO_HOLD_GOAL=$(ECO_HOLD_GOAL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SOURCE_ODB=$(abspath $(call eco_results,$(3)))/6_final.odb \
 	  ECO_SOURCE_SDC=$(abspath $(call eco_results,$(3)))/6_final.sdc \
-	  ECO_SPEF_DIR=$(abspath $(WORK)/signoff_$(3)/parasitics)
+	  ECO_SPEF_DIR=$(abspath $(WORK)/signoff_$(3)/parasitics) || \
+	{ test -f $(call eco_results,$(2))/eco_repair_stopped && \
+	  $(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass \
+	  CORNERS="slow fast typ" ECO_ROUND=$(1) ECO_PASS=1 ECO_SETUP_GOAL=$(ECO_SETUP_GOAL) \
+	  ECO_HOLD_GOAL=$(ECO_HOLD_GOAL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SOURCE_ODB=$(abspath $(call eco_results,$(3)))/6_final.odb \
+	  ECO_SOURCE_SDC=$(abspath $(call eco_results,$(3)))/6_final.sdc \
+	  ECO_SPEF_DIR=$(abspath $(WORK)/signoff_$(3)/parasitics); }
 	$(ORFS) FLOW_VARIANT=$(2) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(2) do-finish
 endef

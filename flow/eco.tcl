@@ -311,8 +311,13 @@ set met [expr {[dict get $before slow.setup] >= $setup_goal && [dict get $before
                [dict get $before fast.setup] >= 0 && [dict get $before fast.hold] >= $hold_goal &&
                [dict get $before slew] == 0 && [dict get $before cap] == 0 &&
                [dict size $clock_named] == 0}]
-if {$::env(ECO_ROUND) > 1 && $met} {
-  puts "ECO round $::env(ECO_ROUND): the source meets timing and the electrical rules, no edit"
+set passed [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS)}]
+if {($::env(ECO_ROUND) > 1 && $met) || $passed} {
+  if {$passed} {
+    puts "ECO round $::env(ECO_ROUND): the round's repair stopped in an earlier run, no edit"
+  } else {
+    puts "ECO round $::env(ECO_ROUND): the source meets timing and the electrical rules, no edit"
+  }
   remove_fillers
   write_db $::env(RESULTS_DIR)/5_2_route.odb
   file copy -force $::env(ECO_SOURCE_SDC) $::env(RESULTS_DIR)/5_1_grt.sdc
@@ -605,14 +610,28 @@ foreach inst [$block getInsts] {
 # and in run F1 the first round lost 0.34 ns to extraction, so setup aims
 # ECO_SETUP_MARGIN above zero, the sign-off goal and that loss.
 set setup_margin $::env(ECO_SETUP_MARGIN)
+
+# The resizer can stop on its own global routes (RSZ-0074 in run F11's
+# third round), with the block half edited. The round then leaves a mark
+# and stops, and eco.mk runs it again without edits.
+proc repair_setup {args} {
+  if {[catch {repair_timing -setup -setup_margin $::setup_margin -verbose {*}$args} message]} {
+    set mark [open $::env(RESULTS_DIR)/eco_repair_stopped w]
+    puts $mark $message
+    close $mark
+    utl::error FLW 2 "ECO round $::env(ECO_ROUND): setup repair stopped: $message"
+  }
+}
+file delete -force $::env(RESULTS_DIR)/eco_repair_stopped
+
 repair_timing -hold -hold_margin 0.05 -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_setup
 
 # Delay chains that this repair strung are removed, and the paths through
 # them repaired again without new buffers
 if {[remove_delay_chains "after repair"] > 0} {
   repair_timing -hold -hold_margin 0.05 -verbose
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+  repair_setup -skip_buffering
 }
 
 # Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the pin
