@@ -81,4 +81,5 @@ eco-select: eco-measure
 	$(PYTHON) flow/eco_select.py --hold-goal $(ECO_HOLD_GOAL) \
 	  --round eco1 $(ECO_LOGS)/eco2/5_0_eco.log --round eco2 $(ECO_LOGS)/eco3/5_0_eco.log \
 	  --round eco3 $(ECO_LOGS)/eco3/5_9_measure.log \
-	  --results $(dir $(ECO_RESULTS)) --variant $(ECO_VARIANT)
+	  --results $(dir $(ECO_RESULTS)) --variant $(ECO_VARIANT) \
+	  --logs $(ECO_LOGS) --reports $(WORK)/reports/ihp-sg13g2/firetail_trg

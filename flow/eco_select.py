@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--hold-goal", type=float, required=True)
     parser.add_argument("--results", required=True)
     parser.add_argument("--variant", required=True)
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--reports", required=True)
     arguments = parser.parse_args()
 
     rounds = [(variant, figures(log)) for variant, log in arguments.round]
@@ -56,7 +58,16 @@ def main():
         sys.exit(f"eco_select: {source} holds no 6_final.odb")
     shutil.rmtree(target, ignore_errors=True)
     shutil.copytree(source, target)
-    print(f"eco_select: {best} copied to {target}")
+
+    # The flow's later stages of the variant write their logs and reports
+    # beside the chosen round's
+    for root in (arguments.logs, arguments.reports):
+        shutil.rmtree(Path(root) / arguments.variant, ignore_errors=True)
+        if (Path(root) / best).is_dir():
+            shutil.copytree(Path(root) / best, Path(root) / arguments.variant)
+        else:
+            (Path(root) / arguments.variant).mkdir(parents=True)
+    print(f"eco_select: {best} copied to {target}, with its logs and reports")
 
 
 if __name__ == "__main__":
