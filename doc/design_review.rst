@@ -321,5 +321,32 @@ cases below into this table. Each names the check or run that covers it.
        denominator of the power ratios and raises them.
      - low
      - Idle and partial-load power are reported in mW against run F4's
-       (18.54 and 29.79 mW), not only as ratios.
-     - power report of the release run
+       (18.54 and 29.79 mW), not only as ratios. Run F9 showed the case:
+       64.72 mW at full load against F4's 65.71, and 18.66 and 30.07 mW
+       at idle and partial load.
+     - power report of the release run; record of runs U1 and U2
+   * - K6
+     - A balance chain ahead of a clock gate's clock input keeps toggling
+       while the gate is closed (0.63 mW at idle in run F8).
+     - moderate
+     - The chain follows the gate unless the gate's enable lacks the
+       slack for it (specification, section 7.5).
+     - power census of the release run (balance-chain rows above and
+       below the gates)
+   * - K7
+     - A tree buffer that drives a register beside other leaves is
+       balanced as a leaf, and its chain delays the leaves below it, which
+       get chains of their own (run F10: the pairing engine's launch
+       registers 0.3 ns late, setup -0.209 ns).
+     - serious
+     - Only buffers that drive register pins alone are leaves, and a group
+       below a group that gets a chain waits a round.
+     - clock report of the base block (latest arrival); trial U3
+   * - K8
+     - An ECO round loses more in routing than its repair gained, and the
+       last round's loss is signed off (run F9: +0.069 to -0.025 ns).
+     - serious
+     - The last round's result is extracted and timed, and the best round
+       by the sign-off extraction is signed off.
+     - ``make eco`` (selection table in the log); record of runs F9 to
+       F11

@@ -24,34 +24,32 @@ interfaces document, section 1.
 
 The views of release 1.2 come from run F5's database, which is equal bit
 for bit to run F4's of release 1.1 (those of release 1.0 came from run
-F1's). The sizes, times
-and timing-model figures in this section were taken on run R7's database,
-when the target was written. On R7's
-database ``make handoff`` took 3 min 54 s: about 30 s for each timing model,
-70 s for each SDC, 6 s for the LEF and netlists and 5 s for the check.
-``make -j3 handoff`` took 1 min 25 s.
+F1's). The sizes, times and timing-model figures in this section are those
+of run F5. There ``make handoff`` took 5 min 12 s: about 31 s for each
+timing model, 70 s for each SDC, 7 s for the LEF and netlists and 14 s for
+the check. ``make -j3 handoff`` took 1 min 25 s on run R7's database, when
+the target was written, and was not timed again.
 
 ====================================  ======================================================  =========
-File                                  Contents and origin                                     Size (R7)
+File                                  Contents and origin                                     Size (F5)
 ====================================  ======================================================  =========
-``gds/firetail_trg.gds``              layout with fill cells, the final GDS of the ECO stage  91.2 MB
+``gds/firetail_trg.gds``              layout with fill cells, the final GDS of the ECO stage  94.4 MB
 ``lef/firetail_trg.lef``              abstract with pin channels and antenna figures          131 kB
 ``lib/firetail_trg_func_CORNER.lib``  timing model of mode ``func``, one file a corner        366 kB
-``netlist/firetail_trg.v``            final netlist without supply ports                      9.1 MB
-``netlist/firetail_trg.pg.v``         final netlist with ``VDD`` and ``VSS``                  11.1 MB
-``spef/firetail_trg_CORNER.spef``     parasitics, sign-off's extraction, one file a corner    71.8 MB
-``sdc/firetail_trg_MODE.sdc``         constraints of ``func`` and ``shift`` in plain SDC      284 kB
+``netlist/firetail_trg.v``            final netlist without supply ports                      9.7 MB
+``netlist/firetail_trg.pg.v``         final netlist with ``VDD`` and ``VSS``                  11.8 MB
+``spef/firetail_trg_CORNER.spef``     parasitics, sign-off's extraction, one file a corner    75.3 MB
+``sdc/firetail_trg_MODE.sdc``         constraints of ``func`` and ``shift`` in plain SDC      279 kB
 ``reports/density.txt``               layer density against the kit's rules (section 7)       2 kB
 ====================================  ======================================================  =========
 
-The abstract and the density table were first written in release 1.2, and
-their sizes are those of run F5.
+The abstract and the density table were first written in release 1.2.
 
 CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, the
 corners of sign-off. The GDS holds the filler cells of the rows but no
 density fill shapes (datatype 22), so density fill over the block is left to
 the chip. The netlists leave out the fill cells, which have no signal pin,
-as sign-off's own export does. For run R7 both are equal byte for byte to
+as sign-off's own export does. For run F5 both are equal byte for byte to
 that export.
 
 1.2 Abstract
@@ -180,23 +178,24 @@ the port driver's delay to every arc. The supply ports are then written as
 
 A model holds the insertion delay of each clock port, setup and hold of each
 input against its clock, and the clock-to-output delay of each output as a
-table over the load. The table below gives some of these figures for run R7.
+table over the load. The table below gives some of these figures for run F5
+(release 1.2).
 
 ============================================  ===========  ===========  ===========
 Figure (ns)                                   slow         typical      fast
 ============================================  ===========  ===========  ===========
-``core_clk`` insertion, earliest to latest    0.96-2.24    0.62-1.41    0.42-0.95
-``apb_pclk`` insertion, earliest to latest    0.99-1.16    0.63-0.75    0.42-0.50
-``rec_valid`` clock-to-output at 1 fF, rise   2.49         1.55         1.02
+``core_clk`` insertion, earliest to latest    2.36-3.80    1.47-2.37    0.99-1.59
+``apb_pclk`` insertion, earliest to latest    0.93-1.32    0.58-0.83    0.40-0.56
+``rec_valid`` clock-to-output at 1 fF, rise   3.33         2.08         1.40
 ============================================  ===========  ===========  ===========
 
 The earliest ``core_clk`` arrival is at an SRAM clock pin, since the SRAMs
 are clocked ahead of the registers (specification, section 7.5), and the
 latest at the transport registers of the total-sum unit. The figures are
 without derate. The port budgets count from the mean arrival at the
-registers, which is 1.89 ns at the slow corner in sign-off's timing, with
+registers, which is 3.185 ns at the slow corner in sign-off's timing, with
 the 5% derates and the ``sg13g2_buf_4`` driver at the port. Of that, the
-driver gives 0.17 ns, which is why it is kept out of the models.
+driver gives 0.085 ns, which is why it is kept out of the models.
 
 The models are estimates in these ways:
 
@@ -226,20 +225,20 @@ SDC on the layout with all three corners loaded and writes it back with
 OpenSTA's ``write_sdc``. The result holds plain SDC commands only. Each port
 budget names the clock pin of one register near the mean clock arrival
 (``-reference_pin``), chosen so that it is near the mean at every corner.
-The registers for run R7 are listed below.
+The registers for run F5 are listed below.
 
 ============  ===========================================================================  ==============================
 Clock         Reference pin                                                                Offset from mean (ps)
 ============  ===========================================================================  ==============================
-``core_clk``  ``u_sample_path.u_front_end.g_channel[10].u_channel.out[11]$_DFF_PN0_/CLK``  +0.5 slow, -1.1 typ, -0.6 fast
-``apb_pclk``  ``u_apb_bank.u_snapshot.snapshot[16]$_DFF_PN0_/CLK``                         +0.6 slow, +2.2 typ, -2.3 fast
+``core_clk``  ``u_sample_path.u_pulse_finder.holding_integral[106]$_DFFE_PN0P_/CLK``       +2.4 slow, +1.5 typ, -2.3 fast
+``apb_pclk``  ``u_apb_bank.u_snapshot.snapshot[76]$_DFF_PN0_/CLK``                         +0.9 slow, +0.6 typ, -1.3 fast
 ============  ===========================================================================  ==============================
 
 Sign-off chooses a register for each corner alone, so its own constraints
 name other registers near the mean. Read in OpenSTA with the hand-off
-netlist and the slow SPEF, the ``func`` SDC of run R7 gives the worst setup
-and hold slack that sign-off reported for that corner (+0.165 and
-+0.068 ns). The SDC names pins inside the block, so it serves timing from
+netlist and the slow SPEF, the ``func`` SDC of run F5 gives the worst setup
+and hold slack that sign-off reported for that corner (+0.100 and
++0.149 ns). The SDC names pins inside the block, so it serves timing from
 the netlist and SPEF, alone or flat in the chip with the instance path
 added. A chip that uses the Liberty models does not read it.
 
@@ -332,7 +331,7 @@ fail.
 ===============================  ==================================================================
 Copy                             Items that must fail
 ===============================  ==================================================================
-views                            26 items, every ``lef_`` item among them
+views                            26 items, every ``lef_`` item but ``lef_supply_access``
 netlist                          ``netlist_ports``
 channels                         ``lef_pin_channels``, ``lef_supply_access``, ``lef_shapes_covered``
 release 1.1 abstract             ``lef_pin_channels``, ``lef_supply_access``
