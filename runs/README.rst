@@ -55,6 +55,12 @@ T10    F4 place    global rt.  -0.039     n/a       +0.050    0         n/a    n
 F6     4f0ee6a     GDS         +0.226     0         +0.029    0         0      n/a         Runs F6 to F8: make signoff with the designed trunk
 F7     32a8c59     GDS         -0.010     -0.01     -0.023    0         0      n/a         Runs F6 to F8: make signoff with the designed trunk
 F8     2ba2830     GDS         +0.027     0         +0.006    0         0      n/a         Runs F6 to F8: make signoff with the designed trunk
+U1     F9 place    clock tree  -0.042     -0.09     +0.050    n/a       n/a    n/a         Runs U1 and U2: clock power of the balance chains and taps
+U2     F9 place    clock tree  -0.076     -0.33     +0.040    n/a       n/a    n/a         Runs U1 and U2: clock power of the balance chains and taps
+F9     18ead96     GDS, ECO    -0.025     n/a       +0.058    0         0      1,005,970   Runs F9 to F11: make signoff toward release 1.3
+F10    6719209     GDS, ECO    -0.209     n/a       +0.051    0         0      1,013,268   Runs F9 to F11: make signoff toward release 1.3
+U3     F9 place    clock tree  -0.028     -0.08     +0.040    n/a       n/a    n/a         Runs F9 to F11: make signoff toward release 1.3
+F11    f3ec92c     GDS, ECO    +0.214     0         +0.052    0         0      1,003,802   Runs F9 to F11: make signoff toward release 1.3
 =====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
 
 Four further records decide no run of their own: the choice of the region
@@ -105,6 +111,16 @@ of runs C1 to C3). Run B1 is the clock report on F4's databases and runs
 no flow (record of run B1). Run K1 is the equivalence proof of mutant 9, and run M5
 a mutants check of the same RTL (verification plan, section 5).
 
+
+Runs U1 to U3 repeat only the tree stage on run F9's placement, at 6
+threads, and are timed by the tree stage's own report (records of runs U1
+and U2 and of runs F9 to F11). F9 to F11 are ``make signoff`` from an
+empty build folder, timed by the sign-off command. F9 and F10 ended with
+SIGNOFF FAIL on setup (F10 also on one DRC marker). F11 stopped in its
+third ECO round on an error of the resizer and was continued from there
+with the fixes of commits ``a21f9fb`` and ``0a42490``, so it is not a
+release run. It ended with SIGNOFF FAIL on one DRC marker, the only check
+that failed.
 
 Runs A0 to A3 placed commit ``51c1be1`` and runs A4 to A6 commit
 ``421e935``, all at 4 threads, A0 with the flow as committed and A1 to A6

@@ -29,10 +29,12 @@ cause.
 The main line has moved on from release 1.2 toward release 1.3, which is
 not yet built. Its clock tree is designed from the trunk (specification,
 section 7.5) and its synthesis maps the front ends apart (record of runs
-A0 to A6), which brings the starting utilization to 51.97%. The
-development runs of that flow (F6 to F8) and what stands between them and
-a release are in the section "Toward release 1.3" below. The figures of the
-tables that follow are still those of release 1.2.
+A0 to A6), which brings the starting utilization to 51.97%. Its latest
+run, F11, met setup by +0.214 ns and hold by +0.052 ns, drew less power
+than release 1.2 at idle and partial load, and failed `signoff` on one
+DRC marker only. The runs of that flow (F6 to F11) and what stands between
+them and a release are in the section "Toward release 1.3" below. The
+figures of the tables that follow are still those of release 1.2.
 
 ![Layout of run F4](runs/layout.png)
 
@@ -67,6 +69,7 @@ repository. The project writes no copy, wrapper or test of its checks.
 | `make handoff-route`, `make handoff-route-fault` | trial chip route of the abstract, and the bad inputs that must fail it | 9 s and 19 s (F5) |
 | `make prove-mutant-9` | the equivalence proof of mutant 9 (verification plan, section 5.2) | 15 s |
 | `make clock-report` | clock arrival by band and gate level, tree and hold buffers, SRAM lead and clock-pin slew of a database (`CLOCK_REPORT_ODB`) | about 1 min (B1) |
+| `make power-census` | power by unit, register group and clock-tree part of a routed netlist (`POWER_NETLIST`, `POWER_SPEF`), from the activity of `make power-ratio` on it | about 40 s (F11) |
 | `make closure-fault` | copies of the clock reports and the sign-off record, each with one figure past its closure target, which the closure check must fail | 1 s (B1) |
 
 `build/` may be a link to a scratch folder. The flow stages of `make
@@ -222,44 +225,79 @@ project writes no copy of them.
 
 ## Toward release 1.3
 
-The flow on the main line builds the `core_clk` tree from a designed trunk:
-five `sg13g2_buf_16` from the port to a tap in each of 14 tiles on Metal4
-and Metal5 with a non-default rule, clock gates cloned per tile, the gate
-levels balanced by delay chains, and the registers that capture the
-sample bus clocked 0.25 ns ahead for their input hold. The closure step of
-`make signoff` judges the tree and the sign-off margins against the
-targets of specification section 7.5 and the setup goal of +0.25 ns
-(`make check-closure`, shown failing on every item by `make
-closure-fault`). The ECO stage repairs toward that goal.
+The flow on the main line builds the `core_clk` tree from a designed
+trunk: a `sg13g2_buf_16` at the port and five buffers of the same kind to a
+tap in each of 14 tiles, on Metal4 and Metal5 with a non-default rule of
+double width and spacing. Clock gates are cloned per tile, the gate levels
+of each tap are balanced by delay chains that follow their gate where its
+enable allows, and the registers that capture the sample bus are clocked
+0.25 ns ahead for their input hold (specification, section 7.5). The
+closure step of `make signoff` judges the tree and the margins against
+the targets of that section and the setup goal of +0.25 ns (`make
+check-closure`, shown failing on every item by `make closure-fault`). The
+ECO stage repairs toward that goal and signs off the best of its three
+rounds by the sign-off extraction (section 7.6). The front ends are mapped
+apart in synthesis (runs, record of runs A0 to A6).
 
-The development runs give these figures on the routed block before the
-ECO stage (record of runs F6 to F8), against run F4's:
+Run F11 is `make signoff` of commit `f3ec92c` from an empty build folder.
+Its third ECO round stopped on an error of OpenROAD's resizer (RSZ-0074,
+a net whose global route it could not rebuild). Commit `a21f9fb` makes such
+a round pass its source on, and F11 was continued from that round with
+the fixed ECO stage, so it is not a release run and release 1.3 is not
+built. The table compares F11 with run F4 (releases 1.1 and 1.2, whose
+databases are equal). Tree figures are the clock report of the routed
+block before the ECO stage, slack and port skew the `signoff` command's,
+and power the power-ratio script's on the final routed netlist at the
+typical corner (record of runs F9 to F11).
 
-| Figure | F4 | F8 | Target |
+| Figure | F4 | F11 | Target |
 |---|---|---|---|
-| Register arrival spread, slow | 1.155 ns | 0.643 ns (0.457 ns in F6, without the sample-bus lead) | 0.50 ns |
-| Latest register arrival, slow | 3.815 ns | 2.254 ns | 2.5 ns |
-| Clock-tree pin slew, slow / typical | 133.0 / 89.8 ps | 122.1 / 84.7 ps | 150 / 135 ps |
-| Hold buffers | 982 before the ECO stage, 1,019 final | 59 before the ECO stage | 339 final |
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF FAIL (one DRC marker) | SIGNOFF PASS |
+| Setup, slow corner, `func` | +0.100 ns | +0.214 ns | >= 0 (sign-off), +0.25 ns (goal) |
+| Hold, fast corner | +0.035 ns | +0.052 ns | >= +0.035 ns |
+| Register clock spread, slow | 1.155 ns | 0.563 ns | <= 0.50 ns |
+| Latest register clock, slow | 3.815 ns | 2.150 ns | <= 2.5 ns |
+| Clock-tree pin slew, slow / typical | 133.0 / 89.8 ps | 119.2 / 81.9 ps | 150 / 135 ps |
+| Hold buffers, final block | 1,019 | 73 | <= 339 |
+| Port skew from the mean arrival | 0.472 ns | 0.341 ns | <= 0.5 ns |
+| Clock group, idle / full load | 7.48 / 26.89 mW | 7.04 / 25.81 mW | |
+| Standard cells, idle / partial / full | 18.54 / 29.79 / 65.71 mW | 17.88 / 28.96 / 63.88 mW | idle and partial not above F4 |
+| Power ratios, idle / partial | 0.282 / 0.453 | 0.280 / 0.453 | 0.20 / 0.40 |
 | Starting utilization | 52.78% | 51.97% | 52% |
+
+Runs F9 and F10 before it ended with SIGNOFF FAIL on setup (-0.025 and
+-0.209 ns). F9's third ECO round lost 0.094 ns against its source, which
+the best-round selection now catches. F10, which moved the balance
+chains behind their gates for power, put two launch registers of the
+pairing engine 0.3 ns late through chains stacked on a leaf and its
+parent, which the leaf rule of commit `f3ec92c` removes (design review,
+cases K6 to K8).
+
+F11 is the first run of the designed tree in which every `signoff` check
+but one passed. Its `drc` check failed on one M2.b marker (a Metal2 notch
+of 0.205 um in net `u_sample_path.channel_out[374]`, where the router laid
+a jog 5 nm off the track), at the same place as in F10, and the router
+reported no violation there.
+
+![Layout of run F11](runs/layout_f11.png)
 
 What stands open before release 1.3:
 
-- No run of the new flow has reached sign-off. In run F7 the ECO stage's
-  incremental route left eight trunk nets open, and the `signoff`
-  parasitics check stopped it. The ECO stage now routes the trunk's nets
-  again in every round. In run F8 the results of its first two rounds pass
-  that check, and the second reads +0.181 ns of setup at slow and
-  +0.052 ns of hold at fast as the `signoff` command extracts it; F8's
-  third round had not ended when its time ran out (record of runs F6 to
-  F8).
-- The setup margin at sign-off against the +0.25 ns goal, the clock power
-  and the idle and partial-load power of the new tree are not yet
-  measured.
-- The register spread misses 0.50 ns because of the sample-bus lead, and
-  stands in `signoff/pending` with its cause.
-- Run A5's synthesis recovers the area, but the pairing engine's timing
-  at placement depends on ABC's input order (run A6).
+- The Metal2 notch of runs F10 and F11, which the flow must mend on the
+  routed block before a release run.
+- A release run: `make signoff`, `make handoff` and `make handoff-route`
+  once from a clean checkout of the final commit, with `signoff run
+  --release`.
+- Setup at the slow corner, +0.214 ns in F11 against the +0.25 ns goal.
+  The worst paths run inside the pairing engine (about 6.5 ns of logic
+  from `low[6]`), and each ECO round loses 0.2 to 0.4 ns between its
+  estimate and the sign-off extraction of its routed edits.
+- The register clock spread, 0.563 ns against 0.50 ns, because the
+  registers that capture the sample bus are clocked 0.25 ns ahead by
+  design. Without that lead the spread was 0.457 ns (run F6), and the base
+  block then needed 382 hold buffers.
+- The power ratios, 0.280 and 0.453 against 0.20 and 0.40, with the
+  causes of release 1.2 (power report).
 
 ## Release 1.2
 
