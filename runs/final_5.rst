@@ -200,3 +200,15 @@ and 27 min from the selection to the end of the closure step.
 The selection script stops when a round's log lacks any of the figures
 that it compares; it was seen to do so on a log cut after its first three
 lines.
+
+After the closure step the continued run wrote the hand-off views: ``make
+handoff`` passed its check (44 of 44 items) in 5 min 28 s, ``make
+handoff-fault`` passed in 65 s and the trial chip route passed on the
+abstract. The timing models of F11 give these figures, against release
+1.2's (run F5): ``core_clk`` insertion 1.22 to 2.13 ns at slow (F5 2.36 to
+3.80), 0.55 to 0.92 ns at fast (0.99 to 1.59), and ``rec_valid``
+clock-to-output 2.45 ns at slow (3.33). The hand-off ``func`` SDC gives the
+sign-off slack on the netlist and slow SPEF (+0.214 ns setup, +0.105 ns
+hold). Its ``apb_pclk`` reference pin stands 53 ps from the mean arrival
+at slow (F5 under 3 ps), which was not looked into. The integration notes
+keep release 1.2's figures, since F11 is not a release run.
