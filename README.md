@@ -273,8 +273,7 @@ pairing engine 0.3 ns late through chains stacked on a leaf and its
 parent, which the leaf rule of commit `f3ec92c` removes (design review,
 cases K6 to K8).
 
-F11 is the first run of the designed tree in which every `signoff` check
-but one passed. Its `drc` check failed on one M2.b marker (a Metal2 notch
+In F11 every `signoff` check passed but `drc`, which failed on one M2.b marker (a Metal2 notch
 of 0.205 um in net `u_sample_path.channel_out[374]`, where the router laid
 a jog 5 nm off the track), at the same place as in F10, and the router
 reported no violation there.
