@@ -180,8 +180,9 @@ from the selection with that fix. The closure step and ``signoff run
 one M2.b marker at 2148.48, 329.53 um, the same place as in F10. The
 marker is a notch of 0.205 um corner to corner in the Metal2 of net
 ``u_sample_path.channel_out[374]``, where the router laid a jog of 5 nm
-off the track (from x 2148.480 to 2148.475 um). The router reported no
-violation. Every other check passed: setup +0.214 ns at slow (typical
+off the track (from x 2148.480 to 2148.475 um). The jog is already in
+the base block's detailed route (its ``6_final.def``), not an ECO edit.
+The router reported no violation. Every other check passed: setup +0.214 ns at slow (typical
 +1.992, fast +2.826; shift +2.209), hold +0.105, +0.093 and +0.052 ns at
 slow, typical and fast, port skew 0.341 ns, clock-pin slew 61.0 ps at
 sign-off, static drop 0.045%, mutants 26 of 30 and 17 of 20. The closure
