@@ -212,4 +212,9 @@ clock-to-output 2.45 ns at slow (3.33). The hand-off ``func`` SDC gives the
 sign-off slack on the netlist and slow SPEF (+0.214 ns setup, +0.105 ns
 hold). Its ``apb_pclk`` reference pin stands 53 ps from the mean arrival
 at slow (F5 under 3 ps), which was not looked into. The integration notes
-keep release 1.2's figures, since F11 is not a release run.
+keep release 1.2's figures, since F11 is not a release run. ``signoff run
+--release`` on F11's build (its own output folder) ended with SIGNOFF FAIL:
+28 checks passed, among them ``record`` (19 of 19 figures equal to the
+``runs/signoff.csv`` that F11 wrote in its clone), and ``drc`` failed on
+the same marker. That file stays in F11's clone, and the project's
+``runs/signoff.csv`` keeps run F4's figures of the releases.
