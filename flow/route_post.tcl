@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------
 
 # Hook after the flow's detailed route and its antenna repair (the
-# detailed-route stage's design is open, its router arguments in
-# all_args). Each net named in route_again.txt loses its wire and is
+# detailed-route stage's design is open, its router arguments in the
+# global all_args; the hook runs inside a procedure). Each net named in route_again.txt loses its wire and is
 # routed again by the incremental global and detailed router, with every
 # other wire kept. The stage then checks antennas and that every net is
 # routed, as for the first route.
@@ -21,7 +21,8 @@
 # names nets of this netlist, and a name that no longer matches would
 # leave the fault in place without a word.
 
-set again_file [file join [file dirname [info script]] route_again.txt]
+set again_dir  [file dirname [file normalize [info script]]]
+set again_file [file join $again_dir route_again.txt]
 set again_block [ord::get_db_block]
 set again_nets {}
 set again_fh [open $again_file r]
@@ -45,15 +46,17 @@ foreach line [split [read $again_fh] \n] {
 close $again_fh
 
 if {[llength $again_nets] > 0} {
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  # The stage has erased the global-route stage's variables, so its
+  # layer settings are read from their files beside this script
+  source [file join $again_dir fastroute.tcl]
+  source [file join $again_dir route_global_pre.tcl]
   global_route -start_incremental
   foreach net $again_nets {
     puts "Route again  [$net getName]: wire removed"
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  detailed_route {*}$all_args
+  detailed_route {*}$::all_args
   foreach net $again_nets {
     if {[$net getWire] eq "NULL"} {
       utl::error FLW 33 "net [$net getName] was not routed again"
