@@ -22,26 +22,28 @@ interfaces document, section 1.
 1.1 Files
 ---------
 
-The views of release 1.2 come from run F5's database, which is equal bit
-for bit to run F4's of release 1.1 (those of release 1.0 came from run
-F1's). The sizes, times and timing-model figures in this section are those
-of run F5. There ``make handoff`` took 5 min 12 s: about 31 s for each
-timing model, 70 s for each SDC, 7 s for the LEF and netlists and 14 s for
-the check. ``make -j3 handoff`` took 1 min 25 s on run R7's database, when
-the target was written, and was not timed again.
+The views of release 1.3 come from run F13's database. Those of release
+1.2 came from run F5's, which is equal bit for bit to run F4's of release
+1.1, and those of release 1.0 from run F1's. The sizes, times and
+timing-model figures in this section are those of run F13. There ``make
+handoff`` took 5 min 58 s: 34 to 42 s for each timing model, 70 to 81 s for
+each SDC, 9 s for the LEF and netlists and 13 s for the check. ``make -j3
+handoff`` took 1 min 25 s on run R7's database, when the target was
+written, and was timed again only on run F4's (section 1.6). Run F13 ran
+the target serially.
 
-====================================  ======================================================  =========
-File                                  Contents and origin                                     Size (F5)
-====================================  ======================================================  =========
-``gds/firetail_trg.gds``              layout with fill cells, the final GDS of the ECO stage  94.4 MB
+====================================  ======================================================  ==========
+File                                  Contents and origin                                     Size (F13)
+====================================  ======================================================  ==========
+``gds/firetail_trg.gds``              layout with fill cells, the final GDS of the ECO stage  93.1 MB
 ``lef/firetail_trg.lef``              abstract with pin channels and antenna figures          131 kB
-``lib/firetail_trg_func_CORNER.lib``  timing model of mode ``func``, one file a corner        366 kB
+``lib/firetail_trg_func_CORNER.lib``  timing model of mode ``func``, one file a corner        365 kB
 ``netlist/firetail_trg.v``            final netlist without supply ports                      9.7 MB
-``netlist/firetail_trg.pg.v``         final netlist with ``VDD`` and ``VSS``                  11.8 MB
-``spef/firetail_trg_CORNER.spef``     parasitics, sign-off's extraction, one file a corner    75.3 MB
-``sdc/firetail_trg_MODE.sdc``         constraints of ``func`` and ``shift`` in plain SDC      279 kB
+``netlist/firetail_trg.pg.v``         final netlist with ``VDD`` and ``VSS``                  11.7 MB
+``spef/firetail_trg_CORNER.spef``     parasitics, sign-off's extraction, one file a corner    71.7 MB
+``sdc/firetail_trg_MODE.sdc``         constraints of ``func`` and ``shift`` in plain SDC      280 kB
 ``reports/density.txt``               layer density against the kit's rules (section 7)       2 kB
-====================================  ======================================================  =========
+====================================  ======================================================  ==========
 
 The abstract and the density table were first written in release 1.2.
 
@@ -49,7 +51,7 @@ CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, the
 corners of sign-off. The GDS holds the filler cells of the rows but no
 density fill shapes (datatype 22), so density fill over the block is left to
 the chip. The netlists leave out the fill cells, which have no signal pin,
-as sign-off's own export does. For run F5 both are equal byte for byte to
+as sign-off's own export does. For run F13 both are equal byte for byte to
 that export.
 
 1.2 Abstract
@@ -62,9 +64,9 @@ north edges where the layout has them, and the supply pins ``VDD`` and
 ``scripts/handoff_abstract.py`` (OpenROAD's Python) from the final database.
 
 Each of Metal1 to TopMetal1 is obstructed over the bounding box of the
-block's shapes, x from 10.08 to 2364.145 um over the full height, which
+block's shapes, x from 10.08 to 2363.52 um over the full height, which
 holds every shape of the block. The strips at the west and east edges
-(10.08 and 9.695 um) hold nothing of the block and are left open. On Metal2
+(10.08 and 10.32 um) hold nothing of the block and are left open. On Metal2
 a channel is cut out of the obstruction for each signal pin. The channel
 is the pin's shape grown by 0.24 um on both sides and past its inner end,
 carried out to the edge, so it is 0.68 um wide and 1.24 um deep. A chip
@@ -79,7 +81,7 @@ for the full depth of the channel. The writer reads the margin from the
 layer's spacing table, so the channel follows the kit.
 
 The choice of channels rests on what the layout holds near the two pin
-edges. The table below gives the figures of run F4's final database.
+edges. The table below gives the figures of run F13's final database.
 
 =========================================  ==============================  ==============================
 Figure                                     South edge                      North edge
@@ -91,22 +93,23 @@ Edge to nearest SRAM                       553.62 um (row C)               11.34
                                                                            pins' corridor of 712.91 to
                                                                            1660.69 um)
 Pin nets' wiring below the rows, from      Metal2 at the pin, Metal3       Metal2 at the pin, Metal3
-the edge                                   0.32 um, Metal4 and Metal5      1.16 um
-                                           0.74 um
-Other nets' first shape, from the edge     10.36 um (Metal2, Via2)         10.71 um (supply stack)
-Nearest Metal2 of another net to a pin     0.275 um                        1.24 um
-Pins with another net's Metal3 within      96                              8
+the edge                                   0.32 um, Metal4 and Metal5      0.32 um
+                                           1.06 um
+Other nets' first shape, from the edge     10.71 um (supply stack)         10.71 um (supply stack)
+Nearest Metal2 of another net to a pin     0.275 um                        0.755 um
+Pins with another net's Metal3 within      79                              6
 1.24 um of the edge, over the pin
 =========================================  ==============================  ==============================
 
 The band between each edge and the rows is the fan-out of the pin nets. The
 router spread them there on Metal2 to Metal5, with Metal3 jogs from 0.32 um
-off the south edge, and the nets of the core start only 10.36 um in.
-Obstructions that followed the shapes on Metal2 would open only slivers
-between these fan-out wires, which a chip route cannot use. A channel over
+off either edge, and the nearest shape of any other net is a supply via
+stack 10.71 um in. Obstructions that followed the shapes on Metal2 would
+open only slivers between these fan-out wires, which a chip route cannot
+use. A channel over
 each pin, in contrast, holds no other net, because the nearest Metal2 of
 another net is 0.275 um from a pin's side, outside the 0.24 um margin.
-Over the pins on Metal3 the neighbours' jogs do pass (104 pins), so the
+Over the pins on Metal3 the neighbours' jogs do pass (85 pins), so the
 pins are reached on Metal2 alone, and only Metal2 is cut.
 
 The block's TopMetal1 holds only the supply straps. Each strap is cut out
@@ -132,30 +135,30 @@ taking the largest figure of a cell pin as OpenROAD's antenna checker does.
 A figure of zero is left out. The abstract's writer stops if the table is
 missing, lacks a signal pin or holds a line that it cannot read.
 
-The table below gives the figures of run F4's database.
+The table below gives the figures of run F13's database.
 
 =============================  =====  ===============  ============================
 Pins                           Count  Figure (um2)     Cells on the net
 =============================  =====  ===============  ============================
-inputs, gate area              276    0.1092           ``sg13g2_dlygate4sd3_1``
-inputs, gate area              163    0.1807           ``sg13g2_buf_1``
-``scan_in[7:5]``               3      0.3146           ``sg13g2_buf_4``
-``core_clk``, ``apb_pclk``     2      1.4508           two ``sg13g2_buf_8``
+inputs, gate area              433    0.1807           ``sg13g2_buf_1``
+inputs, gate area              5      0.1092           ``sg13g2_dlygate4sd3_1``
+``scan_en``, ``scan_in[7:5]``  4      0.3146           ``sg13g2_buf_4``
+``core_clk``                   1      1.4508           ``sg13g2_buf_16``
+``apb_pclk``                   1      1.4508           two ``sg13g2_buf_8``
 ``apb_paddr[1:0]``             2      none             no cell (the bits are unused)
-inputs with diodes, diffusion  23     2.0154 a diode   29 ``sg13g2_antennanp``
+inputs with diodes, diffusion  30     2.0154 a diode   30 ``sg13g2_antennanp``
 outputs, diffusion             100    0.7086           ``sg13g2_buf_1``
 ``scan_out[7:0]``              8      1.4136           ``sg13g2_buf_4``
 =============================  =====  ===============  ============================
 
-Of the 23 inputs with diodes, 20 have one. ``adc_sample[380]``, ``[35]``
-and ``[31]`` have 2, 3 and 4 (4.0308, 6.0462 and 8.0616 um2). No output
-net has a gate besides its driver, and none has a diode.
+Each of the 30 inputs with diodes has one. No output net has a gate
+besides its driver, and none has a diode.
 
 The figures hold no metal and name no layer. The chip's check therefore
 does not count the block's own wire from a pin to its first cell, which was
 checked at the block's sign-off. It also takes a diode or driver as
-connected on every layer, although 329 of the 552 routed port nets of run
-F4 reach it through Metal3 or higher. Without diffusion, the kit allows
+connected on every layer, although 333 of the 552 routed port nets of run
+F13 reach it through Metal3 or higher. Without diffusion, the kit allows
 cumulative metal of 200 times the gate area, which is 21.8 um2 for a gate
 of 0.1092 um2 (about 110 um of Metal2 at its minimum width). The chip must
 run its own antenna check with the abstract on every net that reaches a
@@ -178,24 +181,26 @@ the port driver's delay to every arc. The supply ports are then written as
 
 A model holds the insertion delay of each clock port, setup and hold of each
 input against its clock, and the clock-to-output delay of each output as a
-table over the load. The table below gives some of these figures for run F5
-(release 1.2).
+table over the load. The table below gives some of these figures for run
+F13 (release 1.3). Release 1.3 has a new ``core_clk`` tree (specification,
+section 7.5), so the insertion and every other figure of the models differ
+from those of release 1.2.
 
 ============================================  ===========  ===========  ===========
 Figure (ns)                                   slow         typical      fast
 ============================================  ===========  ===========  ===========
-``core_clk`` insertion, earliest to latest    2.36-3.80    1.47-2.37    0.99-1.59
-``apb_pclk`` insertion, earliest to latest    0.93-1.32    0.58-0.83    0.40-0.56
-``rec_valid`` clock-to-output at 1 fF, rise   3.33         2.08         1.40
+``core_clk`` insertion, earliest to latest    1.22-2.13    0.78-1.35    0.55-0.92
+``apb_pclk`` insertion, earliest to latest    0.74-1.24    0.47-0.79    0.32-0.54
+``rec_valid`` clock-to-output at 1 fF, rise   2.45         1.54         1.04
 ============================================  ===========  ===========  ===========
 
 The earliest ``core_clk`` arrival is at an SRAM clock pin, since the SRAMs
 are clocked ahead of the registers (specification, section 7.5), and the
-latest at the transport registers of the total-sum unit. The figures are
+latest at a baseline register of channel 0's front end. The figures are
 without derate. The port budgets count from the mean arrival at the
-registers, which is 3.185 ns at the slow corner in sign-off's timing, with
+registers, which is 1.953 ns at the slow corner in sign-off's timing, with
 the 5% derates and the ``sg13g2_buf_4`` driver at the port. Of that, the
-driver gives 0.085 ns, which is why it is kept out of the models.
+driver gives 0.054 ns, which is why it is kept out of the models.
 
 The models are estimates in these ways:
 
@@ -223,22 +228,27 @@ The project's SDC uses the sign-off command's helper ``at_mean_arrival``,
 which the chip does not have. ``make handoff`` therefore reads each mode's
 SDC on the layout with all three corners loaded and writes it back with
 OpenSTA's ``write_sdc``. The result holds plain SDC commands only. Each port
-budget names the clock pin of one register near the mean clock arrival
-(``-reference_pin``), chosen so that it is near the mean at every corner.
-The registers for run F5 are listed below.
+budget names the clock pin of one register (``-reference_pin``) in place of
+the mean clock arrival, and ``at_mean_arrival`` chooses that register with
+the three corners loaded. The registers for run F13 are listed below.
 
-============  ===========================================================================  ==============================
+============  ===========================================================================  =================================
 Clock         Reference pin                                                                Offset from mean (ps)
-============  ===========================================================================  ==============================
-``core_clk``  ``u_sample_path.u_pulse_finder.holding_integral[106]$_DFFE_PN0P_/CLK``       +2.4 slow, +1.5 typ, -2.3 fast
-``apb_pclk``  ``u_apb_bank.u_snapshot.snapshot[76]$_DFF_PN0_/CLK``                         +0.9 slow, +0.6 typ, -1.3 fast
-============  ===========================================================================  ==============================
+============  ===========================================================================  =================================
+``core_clk``  ``u_sample_path.u_total_marks.g_transport[3].second[6]$_DFF_PN0_/CLK``       +0.2 slow, +0.3 typ, +0.5 fast
+``apb_pclk``  ``u_apb_bank.u_snapshot.check_count[1]$_DFFE_PN0P_/CLK``                     -53.3 slow, -35.9 typ, -15.8 fast
+============  ===========================================================================  =================================
+
+The ``core_clk`` pin lies within 0.5 ps of the mean register arrival at
+every corner. The ``apb_pclk`` pin lies 53.3 ps before the mean at the slow
+corner, 35.9 ps before it at typical and 15.8 ps before it at fast, whereas
+both pins of run F5 lay within 3 ps of the mean.
 
 Sign-off chooses a register for each corner alone, so its own constraints
 name other registers near the mean. Read in OpenSTA with the hand-off
-netlist and the slow SPEF, the ``func`` SDC of run F5 gives the worst setup
-and hold slack that sign-off reported for that corner (+0.100 and
-+0.149 ns). The SDC names pins inside the block, so it serves timing from
+netlist and the slow SPEF, the ``func`` SDC of run F13 gives the worst
+setup and hold slack that sign-off reported for that corner (+0.1324 and
++0.1048 ns). The SDC names pins inside the block, so it serves timing from
 the netlist and SPEF, alone or flat in the chip with the instance path
 added. A chip that uses the Liberty models does not read it.
 
@@ -338,13 +348,14 @@ release 1.1 abstract             ``lef_pin_channels``, ``lef_supply_access``
 antenna                          the five ``antenna_`` items
 ===============================  ==================================================================
 
-In run F5, the release run of release 1.2, ``make handoff`` took 5 min
-12 s and its check passed 44 of 44 items, and ``make handoff-fault`` took
-65 s and passed. On run F4's database ``make -j3 handoff`` took 1 min 42 s.
-The abstract takes 2 s to write and is 131 kB. The abstract of release 1.1
-written again is equal byte for byte to the released one. It fails the
-two access items below and the five antenna items, since it carries no
-figures, and every other ``lef_`` item passes.
+In run F13, the release run of release 1.3, ``make handoff`` took 5 min
+58 s and its check passed 44 of 44 items, and ``make handoff-fault`` took
+87 s and passed. On run F4's database ``make -j3 handoff`` took 1 min 42 s.
+The abstract takes 3.5 s to write and is 131 kB. In run F5 the abstract of
+release 1.1 written again was equal byte for byte to the released one. Run
+F13 did not compare the two. Written again from run F13's database, it
+fails the two access items below and the five antenna items, since it
+carries no figures, and every other ``lef_`` item passes.
 
 .. code-block:: text
 
@@ -402,7 +413,7 @@ insertion delay that the block's Liberty view gives (section 1.4).
 
 The six SRAMs are clocked ahead of the registers around them, so that their
 read data has time to reach its registers. The plan's lead is 0.5 to 0.8 ns
-at the slow corner. Run F4 measured 0.66 to 0.78 ns (the clock report of
+at the slow corner. Run F13 measured 0.601 to 0.672 ns (the clock report of
 the final database). The lead is internal and needs nothing of the chip.
 
 Both resets are asynchronous, active low, and are synchronized inside the
@@ -461,13 +472,13 @@ what was signed off.
 
 The static drop limit of the specification is 3% of the supply per rail,
 and it is the block's share. The chip's own drop down to the TopMetal2
-straps adds to it. Run F4 measured the figures below at sign-off.
+straps adds to it. Run F13 measured the figures below at sign-off.
 
 =========  ===========  ===========
-Rail       Limit        Run F4
+Rail       Limit        Run F13
 =========  ===========  ===========
-VDD        3%           0.056%
-VSS        3%           0.100%
+VDD        3%           0.045%
+VSS        3%           0.041%
 =========  ===========  ===========
 
 Chip TopMetal2 straps wider than 5 um that run side by side for more than
@@ -511,33 +522,34 @@ x = 0, 400, 800, 1200 and 1573.84 um and south edges at y = 0 and
 386.92 um. The layers without a window rule are windowed the same way for
 information.
 
-The figures of run F4, measured on its final GDS (the GDS of release 1.1),
+The figures of run F13, measured on its final GDS (the GDS of release 1.3),
 are listed below in percent. Each window is named by its south-west corner
 in um.
 
 ==========  =======  ==========================  ==========================  ==========================
 Layer       Block    Lowest window               Highest window              Against the limits
 ==========  =======  ==========================  ==========================  ==========================
-Activ       32.10    31.62 at (1573.84, 0)       34.16 at (1200, 0)          block below, windows inside
-GatPoly     18.56    18.23 at (1200, 0)          18.76 at (1573.84, 0)       inside
-Metal1      27.32    27.06 at (1573.84, 0)       29.79 at (1200, 0)          block below, windows inside
-Metal2      14.71    9.50 at (800, 386.92)       20.81 at (0, 386.92)        block and windows below
-Metal3      18.03    13.24 at (800, 386.92)      24.84 at (0, 386.92)        block and windows below
-Metal4      14.79    9.85 at (800, 386.92)       22.29 at (0, 386.92)        block and windows below
-Metal5      8.70     8.00 at (800, 386.92)       12.41 at (0, 386.92)        block and windows below
+Activ       31.97    31.31 at (1573.84, 386.92)  33.48 at (1200, 0)          block below, windows inside
+GatPoly     18.70    18.54 at (400, 386.92)      18.96 at (800, 386.92)      inside
+Metal1      27.08    27.11 at (1573.84, 0)       28.77 at (400, 386.92)      block below, windows inside
+Metal2      14.51    8.91 at (800, 386.92)       20.60 at (0, 386.92)        block and windows below
+Metal3      17.49    12.63 at (800, 386.92)      24.46 at (0, 386.92)        block and windows below
+Metal4      14.21    9.39 at (800, 386.92)       22.03 at (0, 386.92)        block and windows below
+Metal5      8.35     7.21 at (800, 0)            12.29 at (0, 386.92)        block and windows below
 TopMetal1   15.38    15.41 at (1573.84, 386.92)  16.17 at (400, 0)           block below
 TopMetal2   0        0                           0                           block below
 ==========  =======  ==========================  ==========================  ==========================
 
 No layer is above a maximum, which fill could not correct. On Metal2 to
-Metal5 the least dense window is the one at (800, 386.92), which lies almost
-wholly in the corridor between the SRAMs, and the densest is the one at
-(0, 386.92) over the western SRAMs.
+Metal4 the least dense window is the one at (800, 386.92), which lies almost
+wholly in the corridor between the SRAMs. On Metal5 it is the one at
+(800, 0). On Metal2 to Metal5 the densest is the one at (0, 386.92) over
+the western SRAMs.
 
 The script fails the target if the GDS cannot be read, if any layer but
 TopMetal2 has no shape, or if TopMetal2 has one. A density outside the
 limits does not fail it, because the block is handed off without fill. On
-run F4's GDS the measurement took 51 s on two threads.
+run F13's GDS the measurement took 68 s on two threads.
 
 8 Trial chip route
 ==================
@@ -561,8 +573,9 @@ supply via closer to a TopMetal1 obstruction than 1.64 um. ``make
 handoff-route-fault`` shows each of these failing. Release 1.1's abstract
 fails because its signal pins lie inside the Metal2 obstruction and its
 supply straps inside the TopMetal1 obstruction, although the detailed
-router reports no violation on it. The abstract of release 1.2 passes (runs,
-records of runs C1 to C3 and of run F5, in which both targets took 28 s).
+router reports no violation on it. The abstract of release 1.2 passed
+(records of runs C1 to C3 and of run F5), and that of release 1.3 passes in
+run F13, in which both targets took 43 s.
 
 The trial checks access and the supply connection only. Its chip has bare
 pins without driver cells or antenna diodes, its layout is not run through
