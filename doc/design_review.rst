@@ -350,3 +350,13 @@ cases below into this table. Each names the check or run that covers it.
        by the sign-off extraction is signed off.
      - ``make eco`` (selection table in the log); record of runs F9 to
        F11
+   * - K9
+     - The detailed router lays a wire a few nanometres off its track
+       beside the net's own via, reports no violation, and keeps it
+       through every later route; the kit's rule deck marks a notch
+       (runs F10 and F11: Metal2, rule M2.b, 0.205 um).
+     - serious
+     - The nets that the sign-off DRC marks are routed again after the
+       first detailed route (specification, section 7.7).
+     - sign-off ``drc`` of the release run; run J1 (``drc`` on F11's
+       layout with the net routed again)

@@ -97,25 +97,25 @@ end and the pairing engine clocked in a tenth of the cycles, which adds
 
 The main line builds ``core_clk`` from a designed trunk, clones the clock
 gates per tile and balances the gate levels with delay chains
-(specification, section 7.5). Run F11 (commit ``f3ec92c``, continued from
-its third ECO round with commit ``a21f9fb``, so not a release run) was
-measured as in section 1, over the same spans. The table gives the clock
-tree and gates by part, F11 against F4, in mW.
+(specification, section 7.5). Run F13, which built release 1.3 (commit
+``af9342e``), was measured as in section 1, over the same spans. The
+table gives the clock tree and gates by part, F13 against F4, in mW. Run
+F11's parts, measured the same way, are equal to within 1 uW.
 
 ===========================================  ========  ========  =========  =========
-Part (mW)                                    F4 idle   F11 idle  F4 full    F11 full
+Part (mW)                                    F4 idle   F13 idle  F4 full    F13 full
 ===========================================  ========  ========  =========  =========
 Trunk (``clock_trunk_*``)                    n/a       1.381     n/a        1.381
 Tile taps                                    n/a       0.120     n/a        0.120
 Balance chains                               n/a       0.566     n/a        3.400
-Tree builder's buffers                       5.213     3.461     21.672     17.670
+Tree builder's buffers                       5.213     3.461     21.672     17.671
 Twin and gate buffers                        0.000     0.010     0.107      0.281
 Repeaters                                    1.738     0.798     3.893      1.146
 SRAM clock buffers                           0.071     0.071     0.071      0.071
-Clock gates                                  0.292     0.287     0.982      0.898
+Clock gates                                  0.292     0.287     0.982      0.899
 Clock-gate clones                            n/a       0.216     n/a        0.707
 ``apb_pclk`` tree and gates                  0.169     0.134     0.170      0.135
-Clock tree and gates                         7.484     7.045     26.894     25.809
+Clock tree and gates                         7.484     7.044     26.894     25.810
 ===========================================  ========  ========  =========  =========
 
 The parts come from ``make power-census`` on each final netlist (its table
@@ -135,19 +135,19 @@ at idle. Behind a clock gate they now follow the gate and stop with it
 and ``sg13g2_buf_16`` taps, the clock group drew 7.83 mW at idle and the
 standard cells 18.66 mW, above F4's 18.54 mW.
 
-============================  =======  =======  =======  =======
-Standard cells (mW)           F4       F9       F10      F11
-============================  =======  =======  =======  =======
-Idle                          18.54    18.66    17.87    17.88
-Partial load                  29.79    30.07    29.01    28.96
-Full load                     65.71    64.72    64.17    63.88
-Clock group, idle             7.48     7.83     7.04     7.04
-Clock group, full load        26.89    26.60    25.84    25.81
-Idle / full load              0.282    0.288    0.278    0.280
-Partial / full load           0.453    0.465    0.452    0.453
-============================  =======  =======  =======  =======
+============================  =======  =======  =======  =======  =======
+Standard cells (mW)           F4       F9       F10      F11      F13
+============================  =======  =======  =======  =======  =======
+Idle                          18.54    18.66    17.87    17.88    17.88
+Partial load                  29.79    30.07    29.01    28.96    28.96
+Full load                     65.71    64.72    64.17    63.88    63.88
+Clock group, idle             7.48     7.83     7.04     7.04     7.04
+Clock group, full load        26.89    26.60    25.84    25.81    25.81
+Idle / full load              0.282    0.288    0.278    0.280    0.280
+Partial / full load           0.453    0.465    0.452    0.453    0.453
+============================  =======  =======  =======  =======  =======
 
-Idle and partial-load power of F10 and F11 lie below F4's. Both ratios
+Idle and partial-load power of F10, F11 and F13 lie below F4's. Both ratios
 still miss their limits, for the causes of section 3.
 
 5 History
@@ -156,7 +156,7 @@ still miss their limits, for the causes of section 3.
 Three changes aimed at the causes that the power census of run R7 found
 (runs folder, records of the census and of runs G1, G2 and Q1). Each was
 measured on a routed netlist with extracted parasitics, without the ECO
-stage, except F1, F4 and F9 to F11, which are final layouts.
+stage, except F1, F4, F9 to F11 and F13, which are final layouts.
 
 ======  ===========================================  ======  =======  ======
 Run     Change                                       Idle    Partial  Full
@@ -170,9 +170,10 @@ F4      F1's RTL, ECO stage in three rounds          0.282   0.453    65.71
 F9      trunk, clones, chains ahead of the gates     0.288   0.465    64.72
 F10     F9, chains after the gates, buf_4 taps       0.278   0.452    64.17
 F11     F10, leaf rule, best ECO round               0.280   0.453    63.88
+F13     F11 with one net routed again, release 1.3   0.280   0.453    63.88
 ======  ===========================================  ======  =======  ======
 
-Full load is in mW. F9 to F11 are the main line's flow of section 4 on
+Full load is in mW. F9 to F13 are the main line's flow of section 4 on
 the same RTL, with the front ends mapped apart in synthesis. F1's clock
 tree is built to meet the clock-pin slew limit in its own stage
 (specification, section 7.5) and draws 2.6 mW more than G2's at full load,

@@ -61,6 +61,10 @@ F9     18ead96     GDS, ECO    -0.025     n/a       +0.058    0         0      1
 F10    6719209     GDS, ECO    -0.209     n/a       +0.051    0         0      1,013,268   Runs F9 to F11: make signoff toward release 1.3
 U3     F9 place    clock tree  -0.028     -0.08     +0.040    n/a       n/a    n/a         Runs F9 to F11: make signoff toward release 1.3
 F11    f3ec92c     GDS, ECO    +0.214     0         +0.052    0         0      1,003,802   Runs F9 to F11: make signoff toward release 1.3
+J1     F11 ECO     reroute     n/a        n/a       n/a       n/a       0      n/a         Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
+F12    945c26d     route       n/a        n/a       n/a       n/a       n/a    n/a         Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
+J2     F11 base    reroute     n/a        n/a       n/a       n/a       0      n/a         Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
+F13    af9342e     GDS, ECO    +0.132     0         +0.053    0         0      1,003,891   Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
 =====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
 
 Four further records decide no run of their own: the choice of the region
@@ -98,7 +102,8 @@ each run once without a stop; F3's commit still held the open item for
 setup, and F4, on the final commit, is the run of record. A run F2 was
 stopped in its flow stages (record of runs F3 and F4). The sign-off
 figures of F4 are in ``signoff.csv``, written by ``signoff run
---record``, and the layout picture ``layout.png`` is F4's GDS.
+--record``, and the layout picture ``layout.png`` was F4's GDS until
+release 1.3.
 
 F5 is ``make signoff`` of commit ``873c310`` (release 1.2) from an empty
 build folder, followed by ``make handoff``, ``make handoff-fault``, ``make
@@ -127,3 +132,14 @@ Runs A0 to A3 placed commit ``51c1be1`` and runs A4 to A6 commit
 with trial ABC mappings. A5's mapping was adopted into the flow, the
 others were not. They are timed at placement like the P runs (record of
 runs A0 to A6).
+
+Runs J1 and J2 route one net again on copies of run F11's databases, J1
+followed by the sign-off DRC of the result, J2 inside the flow's own stage
+frame (record of runs J1, J2, F12 and F13). F12 is ``make signoff`` of
+commit ``945c26d`` from an empty build folder, stopped in its
+detailed-route stage on a fault of the new step. F13 is ``make signoff``
+of commit ``af9342e`` (release 1.3) from an empty build folder, followed by
+``make handoff``, ``make handoff-fault``, ``make handoff-route``, ``make
+handoff-route-fault`` and ``signoff run --release``, each run once without
+a stop. Its sign-off figures are in ``signoff.csv``, written by ``signoff
+run --record``, and ``layout.png`` is its GDS.
