@@ -150,3 +150,7 @@ Power on F13's final netlist equals F11's to within 2 uW in every part:
 0.280 and 0.453), the clock group 7.04 and 25.81 mW (power report,
 section 4). The hand-off check passed 44 of 44 items, the fault copies
 failed as required, and the trial chip route passed its 9 checks.
+``signoff run --release`` on F13's build, with its own output folder,
+ended with SIGNOFF PASS, 29 checks passed, its record check 19 of 19
+against the ``runs/signoff.csv`` that F13 wrote (16 min 14 s). Commit
+``af9342e`` is release 1.3.

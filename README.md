@@ -14,31 +14,24 @@ SRAMs) and pairs each S2 with the single S1 that precedes it by the
 programmed drift window. Pair records leave on a 64-bit valid/ready port.
 Configuration and status are on APB at 50 MHz.
 
-Run F5, one `make signoff` of commit `873c310` (release 1.2) from an empty
-build folder, ends **SIGNOFF PASS**: every check of the `signoff` command
-passes, setup at the slow corner by +0.100 ns and hold at the fast corner
-by +0.035 ns. Its base and final databases are equal bit for bit to those
-of run F4 (release 1.1), and its sign-off figures equal those in
-`runs/signoff.csv`, so the figures below name F4. The specification is not
-met in full. The project's own power check fails (0.282 idle and 0.453
-partial load, against 0.20 and 0.40), and the starting utilization of the
-frozen outline reads 52.78% against 52% since the clock gating for those
-ratios. Each open item stands in `signoff/pending` with its figure and
+Run F13, one `make signoff` of commit `af9342e` (release 1.3) from an
+empty build folder, ends **SIGNOFF PASS**: every check of the `signoff`
+command passes, setup at the slow corner by +0.132 ns and hold at the fast
+corner by +0.053 ns, and `signoff run --release` on its build passes as
+well. Release 1.3 builds the `core_clk` tree from a designed trunk
+(specification, section 7.5), maps the front ends apart in synthesis,
+which brings the starting utilization to 51.97%, and routes again a net
+whose wire the router had left a few nanometres off its track (section
+7.7). The specification is still not met in full. The project's own power
+check fails (0.280 idle and 0.453 partial load, against 0.20 and 0.40),
+the register clock spread before the ECO stage reads 0.563 ns against
+0.50 ns, and setup at the slow corner misses the +0.25 ns goal of the ECO
+stage. Each open item stands in `signoff/pending` with its figure and
 cause.
 
-The main line has moved on from release 1.2 toward release 1.3, which is
-not yet built. Its clock tree is designed from the trunk (specification,
-section 7.5) and its synthesis maps the front ends apart (record of runs
-A0 to A6), which brings the starting utilization to 51.97%. Its latest
-run, F11, met setup by +0.214 ns and hold by +0.052 ns, drew less power
-than release 1.2 at idle and partial load, and failed `signoff` on one
-DRC marker only. The runs of that flow (F6 to F11) and what stands between
-them and a release are in the section "Toward release 1.3" below. The
-figures of the tables that follow are still those of release 1.2.
+![Layout of run F13](runs/layout.png)
 
-![Layout of run F4](runs/layout.png)
-
-The picture is run F4's GDS: delay SRAMs in rows A and B, queue SRAMs in
+The picture is run F13's GDS: delay SRAMs in rows A and B, queue SRAMs in
 row C, the front ends in band 2 above the south pins.
 
 ## Building and testing
@@ -63,10 +56,10 @@ repository. The project writes no copy, wrapper or test of its checks.
 | Command | What it does | Time (run) |
 |---|---|---|
 | `make ci` | the test command of CI (`.ci/run`): model, bench, four-state check, proof of mutant 9, flow through placement with its gate, `signoff --early`, floorplan and scan check | about 11 min |
-| `make signoff` | clean flow to GDS, the ECO stage, the project's own checks and `signoff run --record` | 129 min (F5) |
-| `make handoff` | hand-off views in `build/handoff`, then their check | 5.2 min (F5) |
-| `make handoff-fault` | damaged copies of the views, each of which the check must fail | 65 s (F5) |
-| `make handoff-route`, `make handoff-route-fault` | trial chip route of the abstract, and the bad inputs that must fail it | 9 s and 19 s (F5) |
+| `make signoff` | clean flow to GDS, the ECO stage, the project's own checks and `signoff run --record` | 151 min (F13) |
+| `make handoff` | hand-off views in `build/handoff`, then their check | 6.0 min (F13) |
+| `make handoff-fault` | damaged copies of the views, each of which the check must fail | 87 s (F13) |
+| `make handoff-route`, `make handoff-route-fault` | trial chip route of the abstract, and the bad inputs that must fail it | 14 s and 29 s (F13) |
 | `make prove-mutant-9` | the equivalence proof of mutant 9 (verification plan, section 5.2) | 15 s |
 | `make clock-report` | clock arrival by band and gate level, tree and hold buffers, SRAM lead and clock-pin slew of a database (`CLOCK_REPORT_ODB`) | about 1 min (B1) |
 | `make power-census` | power by unit, register group and clock-tree part of a routed netlist (`POWER_NETLIST`, `POWER_SPEF`), from the activity of `make power-ratio` on it | about 40 s (F11) |
@@ -74,39 +67,43 @@ repository. The project writes no copy, wrapper or test of its checks.
 
 `build/` may be a link to a scratch folder. The flow stages of `make
 signoff` run on 8 threads (`NUM_CORES` in `flow/config.mk`), and runs
-repeat exactly at that count. Run F5 took at most 7.9 GB of memory.
+repeat exactly at that count. Run F13 took at most 7.6 GB of memory.
 `make handoff` writes the views into `build/handoff` (integration notes,
 section 1).
 
 ## Targets and results
 
-The table holds the specification's targets against the figures of run F4,
-timed and checked by the `signoff` command on its extracted layout and
-recorded in `runs/signoff.csv` (runs folder, record of runs F3 and F4).
+The table holds the specification's targets against the figures of run
+F13 (release 1.3), timed and checked by the `signoff` command on its
+extracted layout and recorded in `runs/signoff.csv` (runs folder, record
+of runs J1, J2, F12 and F13).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner with OCV, `core_clk` 7.518 ns | slack >= 0 | +0.100 ns (typical +1.929, fast +2.812; shift +6.200 ns) | F4 |
-| Hold, every corner | slack >= 0 | +0.149 ns slow, +0.092 ns typical, +0.035 ns fast | F4 |
-| `apb_pclk` 20 ns, both modes | slack >= 0 | met | F4 |
-| Uncertainty, port budgets, drivers and loads | 0.225/0.6/0.05 ns; 2.7, 3.0, 11 ns; `sg13g2_buf_4`, 10 fF | in the SDC, sdc check passes; port skew 0.472 ns at most 0.5 | F4, CI |
-| Starting utilization and outline | 52%, 2:1 | 52.78% at the frozen outline (51.8% at RTL freeze, run R2) | F4 |
-| Die area, goal of the frozen outline | <= 2,817,600 um2 | 2,817,560 um2 | F4 |
-| Signal routing | Metal1 to Metal5 | Metal2 to Metal5, routing check passes | F4 |
-| Supply grid | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 pins, Metal5 over the SRAMs only, no TopMetal2 | F4 |
-| Static IR drop per rail | 3% | 0.056% VDD, 0.100% VSS | F4 |
-| Idle power / full load | <= 20% | 28.2% | F4, routed netlist, steady spans |
-| Partial load / full load | <= 40% | 45.3% | F4, routed netlist, steady spans |
+| Setup, slow corner with OCV, `core_clk` 7.518 ns | slack >= 0; ECO goal +0.25 ns | +0.132 ns (typical +1.985, fast +2.821; shift +2.209 ns) | F13 |
+| Hold, every corner | slack >= 0; +0.035 ns at fast | +0.105 ns slow, +0.094 ns typical, +0.053 ns fast | F13 |
+| `apb_pclk` 20 ns, both modes | slack >= 0 | met | F13 |
+| Uncertainty, port budgets, drivers and loads | 0.225/0.6/0.05 ns; 2.7, 3.0, 11 ns; `sg13g2_buf_4`, 10 fF | in the SDC, sdc check passes; port skew 0.341 ns at most 0.5 | F13, CI |
+| Starting utilization and outline | 52%, 2:1 | 51.97% at the frozen outline (52.78% in releases 1.1 and 1.2) | F13 |
+| Die area, goal of the frozen outline | <= 2,817,600 um2 | 2,817,560 um2 | F13 |
+| Signal routing | Metal1 to Metal5 | Metal2 to Metal5, routing check passes | F13 |
+| Supply grid | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 pins, Metal5 over the SRAMs only, no TopMetal2 | F13 |
+| Static IR drop per rail | 3% | 0.045% VDD, 0.041% VSS | F13 |
+| Idle power / full load | <= 20% | 28.0% (17.88 of 63.88 mW) | F13, routed netlist, steady spans |
+| Partial load / full load | <= 40% | 45.3% (28.96 of 63.88 mW) | F13, routed netlist, steady spans |
 | Samples per cycle | 32 | 32 | bench, sustained run |
 | Cycles per candidate | <= 8 | 8 | bench, sustained run |
 | Port to total-sum compare | <= 8 cycles | 7 | specification, bench |
 | Baseline update | 1 cycle | 1 | specification, bench |
-| Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs on RTL; gatesim 24 of 24 on synthesized and final netlists | F4 |
-| Clock-pin slew at typical | <= 150 ps | 67.1 ps at sign-off; 89.8 ps typical and 133.0 ps slow before the ECO stage | F4 |
-| SRAM clock lead at slow | 0.5 to 0.8 ns | 0.66 to 0.78 ns | F4, clock report |
-| Slew, capacitance, fanout | library limits | none over | F4 |
-| DRC, LVS | clean | LVS clean; DRC 0 markers in the main rule sets (extra sets left out, see below) | F4 |
-| Placed cells (estimate) | about 32,000 | 70,025 without fill | F4 |
+| Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs on RTL; gatesim 24 of 24 on synthesized and final netlists | F13 |
+| Clock-pin slew at typical | <= 150 ps | 61.0 ps at sign-off; 81.9 ps typical and 119.2 ps slow before the ECO stage | F13 |
+| SRAM clock lead at slow | 0.5 to 0.8 ns | 0.60 to 0.67 ns | F13, clock report |
+| Register clock spread before the ECO stage, slow | <= 0.50 ns | 0.563 ns, open (sample-bus registers 0.25 ns ahead) | F13, clock report |
+| Latest register clock before the ECO stage, slow | <= 2.5 ns | 2.150 ns | F13, clock report |
+| Hold buffers in the final block | <= 339 | 73 | F13, clock report |
+| Slew, capacitance, fanout | library limits | none over | F13 |
+| DRC, LVS | clean | LVS clean; DRC 0 markers in the main rule sets (extra sets left out, see below) | F13 |
+| Placed cells (estimate) | about 32,000 | 65,159 without fill | F13 |
 
 ## Status
 
@@ -117,12 +114,12 @@ pairing engine is clocked only with work (specification, section 5.6;
 design review, section 3; runs G1, G2 and Q1). The outline stayed as
 frozen.
 
-`make signoff` runs the flow from a clean build to GDS (49 minutes on 8
-threads in run F5), the ECO stage on the routed block in three rounds
-(59 minutes), the project's own checks and the `signoff` command
-(21 minutes, with `--record`). `make handoff` then writes the hand-off
-views from its result in about 5 minutes. Runs F4 and F5 each ran both,
-once, without a stop.
+`make signoff` runs the flow from a clean build to GDS (58 minutes on 8
+threads in run F13), the ECO stage on the routed block in three rounds
+(66 minutes), the project's own checks and the `signoff` command
+(27 minutes, with `--record`). `make handoff` then writes the hand-off
+views from its result in about 6 minutes. Runs F4, F5 and F13 each ran
+both, once, without a stop.
 
 Closed:
 
@@ -140,30 +137,39 @@ Closed:
 - Throughput and latency. 32 samples per cycle and 8 cycles per candidate in
   the sustained run. The compare sits 7 register stages behind the sample
   port, and the baseline loop is one cycle.
-- Setup. +0.100 ns at the slow corner in F4 (F1 missed by 0.266 ns).
-  The ECO stage runs in rounds, each later one on the block that the one
-  before routed, as the `signoff` command extracts it, and it cuts the
-  delay chains that timing repair strings on side paths back to their
-  last buffer (specification, section 7.6; runs, records of runs V1 and
-  V2 and of runs F3 and F4). The margin is held by the enable of the
-  record-side clock gate, whose clock arrives early in the tree.
-- Clock tree. The tree stage meets the clock-pin slew limit itself: on
-  the routed block before the ECO stage (bit-equal in F1 and F4) no tree
-  pin is over 133.0 ps at the slow corner or 89.8 ps at typical, and the
-  ECO stage had no clock net to edit (runs, record of trials T3 and T4).
-- ECO stage. It routes only the nets that its edits change (1,637 of
-  70,586 in F4's first round, 153 in its second; its third made no edit)
-  and keeps every other wire (runs, record of run E1).
+- Setup. +0.132 ns at the slow corner in F13 (+0.100 ns in F4). The ECO
+  stage runs in rounds, each later one on the block that the one before
+  routed, as the `signoff` command extracts it, cuts the delay chains that
+  timing repair strings on side paths back to their last buffer, and
+  signs off the best of its rounds (specification, section 7.6; runs,
+  records of runs V1 and V2, F3 and F4, F9 to F11, and J1, J2, F12 and F13).
+- Clock tree. The `core_clk` tree runs from a designed trunk on Metal4 and
+  Metal5 with a non-default rule to a tap in each of 14 tiles, with clock
+  gates cloned per tile and the gate levels balanced at each tap
+  (specification, section 7.5). Before the ECO stage the latest register
+  is clocked at 2.150 ns at slow (F4 3.815 ns), no tree pin is over
+  119.2 ps at slow or 81.9 ps at typical, and the final block holds 73 hold
+  buffers (F4 1,019). The closure step of `make signoff` judges these
+  figures and the margins against their targets (`make check-closure`,
+  shown failing on every item by `make closure-fault`).
+- ECO stage. It routes only the nets that its edits change (1,865 of
+  about 65,700 in F13's first round, 882 in its second) and keeps every
+  other wire (runs, record of run E1).
+- Router faults. A wire that the detailed router leaves a few nanometres
+  off its track, unreported, is routed again after the first route from a
+  list of nets (specification, section 7.7; the Metal2 notch of runs F10
+  and F11, gone in F13).
 - Constraints. `make exception-census` counts the endpoints under each
   exception; each bound covers the reset or crossing that its comment names
   (runs, exception census record).
-- Hold, electrical, layout. Hold at every corner (+0.035 ns at fast), slew,
+- Hold, electrical, layout. Hold at every corner (+0.053 ns at fast), slew,
   capacitance and fanout, port skew, DRC (main rule sets), LVS, antenna,
   routing, grid, static IR drop, equivalence and gate-level simulation of
-  both netlists pass on F4.
-- Own checks on F4: scan flush of all 8 chains, four-state reset check of
-  the RTL and of the final netlist, floorplan and scan check (37 of 38, one
-  open).
+  both netlists pass on F13.
+- Own checks on F13: scan flush of all 8 chains, four-state reset check of
+  the RTL and of the final netlist, floorplan and scan check (38 of 38).
+- Starting utilization: 51.97% of the frozen core against 52%, with the
+  front ends mapped apart in synthesis (runs, record of runs A0 to A6).
 - Hand-off views: `make handoff` builds them and their check passes
   (integration notes, section 1). The abstract opens a Metal2 channel
   from the edge to each signal pin and cuts each supply strap out of the
@@ -174,29 +180,37 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Power ratios: 0.282 idle and 0.453 partial load on F4's routed netlist
+- Power ratios: 0.280 idle and 0.453 partial load on F13's routed netlist
   (limits 0.20 and 0.40), after three attempts at the causes that the power
   census found. The lower bits of the input registers and baselines, which
   the specification keeps running, their logic and the tree above the
-  gates draw 17.9 of the 18.5 mW at idle (power report).
-- Starting utilization: 52.78% of the frozen core against 52% in release
-  1.2, since the clock gates and enables of the power attempts came after
-  the freeze. The main line's synthesis reads 51.97% (run A5), and the item
-  is no longer in `signoff/pending` there.
+  gates draw most of the 17.9 mW at idle (power report).
+- Register clock spread before the ECO stage: 0.563 ns against 0.50 ns,
+  because the 487 registers that capture the sample bus are clocked
+  0.25 ns ahead for the bus's input hold. Without that lead the spread was
+  0.457 ns (run F6), and the base block needed 382 hold buffers.
+- Setup goal of the ECO stage: +0.132 ns against +0.25 ns. The worst path
+  runs inside the pairing engine through about 6.5 ns of logic with
+  0.32 ns of skew between two gate clones against it. F13's second ECO
+  round lost 0.325 ns between its estimate and its routed result, and its
+  third round's resizer stopped (RSZ-0074) on a net of that path.
 
-Weaknesses of release 1.2, listed though no check fails on them (the first
-and third concern its clock tree, which the main line has replaced):
+Weaknesses of release 1.3, listed though no check fails on them:
 
-- The transport registers of `u_total_marks` are still clocked about 1 ns
-  after the pulse finder's integrals that they feed, by the tree's
-  repeaters across the bands (specification, section 7.5). The ECO stage
-  repairs the data paths; the tree itself was not changed (a gate clone
-  per band was not tried).
-- The ECO stage's first round loses about 0.3 ns between its estimate and
-  the extraction of its routed edits; the later rounds take it back
-  rather than avoid it (runs, record of runs V1 and V2).
-- The setup margin at the slow corner, +0.100 ns, is held by the enable
-  of the record-side clock gate, whose clock arrives early in the tree.
+- Each ECO round loses 0.2 to 0.4 ns of setup between the estimate of its
+  edits and the sign-off extraction of their routes. A later round can
+  lose more than it gains, and the best round is then signed off (F13:
+  +0.215 ns after round 1, whose fast hold of +0.033 ns missed the goal,
+  and +0.132 ns after round 2).
+- OpenROAD's resizer stops on net `_012576_` in the third round of F11
+  and F13 (RSZ-0074, a global route it cannot rebuild). The round then
+  passes its source on without edits.
+- The `apb_pclk` reference pin that the sign-off command's helper chooses
+  for the port budgets lies 53 ps before the mean register arrival at
+  slow in F13 (within 3 ps in release 1.2).
+- Two trunk buffers (`clock_trunk_7`, `clock_trunk_10`) drive 9 loads
+  against the flow's fanout limit of 8; the `signoff` electrical check
+  passes.
 
 Decisions that depart from the plan:
 
@@ -223,38 +237,33 @@ Not checked here: the chip-level feed-point pitch (assumed in the
 integration notes). The `signoff` command judges its own checks; this
 project writes no copy of them.
 
-## Toward release 1.3
+## Release 1.3
 
-The flow on the main line builds the `core_clk` tree from a designed
-trunk: a `sg13g2_buf_16` at the port and five buffers of the same kind to a
-tap in each of 14 tiles, on Metal4 and Metal5 with a non-default rule of
-double width and spacing. Clock gates are cloned per tile, the gate levels
-of each tap are balanced by delay chains that follow their gate where its
-enable allows, and the registers that capture the sample bus are clocked
-0.25 ns ahead for their input hold (specification, section 7.5). The
-closure step of `make signoff` judges the tree and the margins against
-the targets of that section and the setup goal of +0.25 ns (`make
-check-closure`, shown failing on every item by `make closure-fault`). The
-ECO stage repairs toward that goal and signs off the best of its three
-rounds by the sign-off extraction (section 7.6). The front ends are mapped
-apart in synthesis (runs, record of runs A0 to A6).
+Release 1.3 is commit `af9342e`, built by run F13 (`make signoff`, then
+`make handoff`, `make handoff-fault`, `make handoff-route` and `make
+handoff-route-fault`, from a fresh clone with an empty build folder, once
+and without a stop). The `signoff` command gives it SIGNOFF PASS, 28 checks
+passed, and `signoff run --release` on F13's build (its own output folder)
+gives SIGNOFF PASS, 29 checks passed, its record check comparing 19
+figures with `runs/signoff.csv`, which F13 wrote with `signoff run
+--record`. The hand-off check passed 44 of 44 items, the
+damaged copies failed it as required, and the trial chip route passed its
+9 checks on the new abstract (integration notes). The commits after
+`af9342e` change only documents, run records, `signoff/pending`,
+`runs/signoff.csv` and the layout picture.
 
-Run F11 is `make signoff` of commit `f3ec92c` from an empty build folder.
-Its third ECO round stopped on an error of OpenROAD's resizer (RSZ-0074,
-a net whose global route it could not rebuild). Commit `a21f9fb` makes such
-a round pass its source on, and F11 was continued from that round with
-the fixed ECO stage, so it is not a release run and release 1.3 is not
-built. The table compares F11 with run F4 (releases 1.1 and 1.2, whose
-databases are equal). Tree figures are the clock report of the routed
-block before the ECO stage, slack and port skew the `signoff` command's,
-and power the power-ratio script's on the final routed netlist at the
-typical corner (record of runs F9 to F11).
+Release 1.3 changes the clock tree, the synthesis mapping and one routing
+step, not the function. The table compares F13 with run F4 (releases 1.1
+and 1.2, whose databases are equal). Tree figures are the clock report of
+the routed block before the ECO stage, slack and port skew the `signoff`
+command's, and power the power-ratio script's on the final routed netlist
+at the typical corner (runs, record of runs J1, J2, F12 and F13).
 
-| Figure | F4 | F11 | Target |
+| Figure | F4 | F13 | Target |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS | SIGNOFF FAIL (one DRC marker) | SIGNOFF PASS |
-| Setup, slow corner, `func` | +0.100 ns | +0.214 ns | >= 0 (sign-off), +0.25 ns (goal) |
-| Hold, fast corner | +0.035 ns | +0.052 ns | >= +0.035 ns |
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, slow corner, `func` | +0.100 ns | +0.132 ns | >= 0 (sign-off), +0.25 ns (goal) |
+| Hold, fast corner | +0.035 ns | +0.053 ns | >= +0.035 ns |
 | Register clock spread, slow | 1.155 ns | 0.563 ns | <= 0.50 ns |
 | Latest register clock, slow | 3.815 ns | 2.150 ns | <= 2.5 ns |
 | Clock-tree pin slew, slow / typical | 133.0 / 89.8 ps | 119.2 / 81.9 ps | 150 / 135 ps |
@@ -264,39 +273,50 @@ typical corner (record of runs F9 to F11).
 | Standard cells, idle / partial / full | 18.54 / 29.79 / 65.71 mW | 17.88 / 28.96 / 63.88 mW | idle and partial not above F4 |
 | Power ratios, idle / partial | 0.282 / 0.453 | 0.280 / 0.453 | 0.20 / 0.40 |
 | Starting utilization | 52.78% | 51.97% | 52% |
+| `core_clk` insertion at the port, slow (Liberty) | 2.36 to 3.80 ns (F5) | 1.22 to 2.13 ns | |
 
-Runs F9 and F10 before it ended with SIGNOFF FAIL on setup (-0.025 and
--0.209 ns). F9's third ECO round lost 0.094 ns against its source, which
-the best-round selection now catches. F10, which moved the balance
-chains behind their gates for power, put two launch registers of the
-pairing engine 0.3 ns late through chains stacked on a leaf and its
-parent, which the leaf rule of commit `f3ec92c` removes (design review,
-cases K6 to K8).
+What changed. The trunk runs from a `sg13g2_buf_16` at the port up the
+corridor to a tap in each of 14 tiles, five buffers from the port to every
+tap, on Metal4 and Metal5 with a non-default rule of double width and
+spacing. Clock gates are cloned per tile, the gate levels of each tap are
+balanced by delay chains that follow their gate where its enable allows,
+and the registers that capture the sample bus are clocked 0.25 ns ahead
+for their input hold (specification, section 7.5). The ECO stage repairs
+toward +0.25 ns of setup and signs off the best of its three rounds
+(section 7.6). The front ends are mapped apart in synthesis (runs, record
+of runs A0 to A6). A net that the router had laid 5 nm off its track
+beside its own via, a Metal2 notch in runs F10 and F11, is routed again
+after the first detailed route (section 7.7). The clock group draws
+7.04 mW at idle against F4's 7.48 mW, of which the trunk takes 1.38 mW,
+and the balance chains behind a closed gate stop with it (power report,
+section 4).
 
-In F11 every `signoff` check passed but `drc`, which failed on one M2.b marker (a Metal2 notch
-of 0.205 um in net `u_sample_path.channel_out[374]`, where the router laid
-a jog 5 nm off the track), at the same place as in F10, and the router
-reported no violation there.
+Runs F9 to F11 and F12 before F13 did not release. F9 and F10 ended with
+SIGNOFF FAIL on setup, F10 and F11 on the Metal2 notch, F11 stopped once in
+its third ECO round, and F12 stopped in its detailed-route stage on a
+fault of the new routing step (records of runs F9 to F11 and of runs J1,
+J2, F12 and F13; design review, cases K6 to K9).
 
-![Layout of run F11](runs/layout_f11.png)
+What stays open (`signoff/pending`):
 
-What stands open before release 1.3:
-
-- The Metal2 notch of runs F10 and F11, which the flow must mend on the
-  routed block before a release run.
-- A release run: `make signoff`, `make handoff` and `make handoff-route`
-  once from a clean checkout of the final commit, with `signoff run
-  --release`.
-- Setup at the slow corner, +0.214 ns in F11 against the +0.25 ns goal.
-  The worst paths run inside the pairing engine (about 6.5 ns of logic
-  from `low[6]`), and each ECO round loses 0.2 to 0.4 ns between its
-  estimate and the sign-off extraction of its routed edits.
+- Setup at the slow corner, +0.132 ns against the +0.25 ns goal (F11
+  reached +0.214 ns with the same tree). The worst path runs inside the
+  pairing engine from `low[7]` through about 6.5 ns of logic, with 0.32 ns
+  of skew between the engine gate and one of its clones against it. Each
+  ECO round loses 0.2 to 0.4 ns between its estimate and the sign-off
+  extraction of its routed edits, and in F13 the third round's resizer
+  stopped on a net of that path.
 - The register clock spread, 0.563 ns against 0.50 ns, because the
   registers that capture the sample bus are clocked 0.25 ns ahead by
   design. Without that lead the spread was 0.457 ns (run F6), and the base
   block then needed 382 hold buffers.
 - The power ratios, 0.280 and 0.453 against 0.20 and 0.40, with the
   causes of release 1.2 (power report).
+
+What was not run: the trial chip's layout was not run through the kit's
+DRC, and its pins have no driver cells. The counterexample search of
+mutant 9 (about 20 minutes) is not part of `make ci` or of F13. The
+kit's extra DRC rule sets are left out, as in every release.
 
 ## Release 1.2
 
