@@ -198,9 +198,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # ================================================================
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Nets in route_again.txt routed again after the first route (the router
-# can leave an unreported off-track jog that the kit's rules mark)
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
 # ================================================================
 # Final

@@ -103,8 +103,13 @@ module apb_bank #(
   // Setup phase decode
   // ================================================================
 
-  // Each access is decoded in its setup phase, so that the write
-  // enables, pslverr and prdata are registers in the access phase.
+  // Each transfer is decoded on the edge that ends its setup phase, so
+  // that the write enables, pslverr and prdata are registers in the
+  // access phase. A transfer whose access phase waits for pready (only
+  // in the edge after the synchronized reset releases) is decoded on
+  // that wait edge instead, since its setup edge met the registers in
+  // reset. pready is high from the edge after that one on, so each
+  // transfer is decoded exactly once.
   logic       setup;
   logic       access;
   logic [9:0] word;
@@ -112,7 +117,7 @@ module apb_bank #(
   logic       in_range;
   logic       write_error;
 
-  assign setup  = psel && !penable && pready;
+  assign setup  = psel && (!penable || !pready);
   assign access = psel && penable;
   assign word   = paddr[11:2];
 
@@ -120,6 +125,7 @@ module apb_bank #(
     config_word_selected = (word == WORD_CONTROL) || ((word >= WORD_FRONT_END) && (word <= WORD_TIME_LOAD));
     case (word)
       WORD_FRONT_END: in_range = (pwdata[3:0] >= 4'd2) && (pwdata[3:0] <= 4'd9);
+      WORD_END_THRESHOLD: in_range = pwdata[16:0] != 17'd0;
       WORD_LOOKBACK:  in_range = pwdata[7:0] >= 8'd16;
       WORD_PROMPT:    in_range = (pwdata[6:0] >= 7'd4) && (pwdata[6:0] <= 7'd64);
       WORD_MAX_WIDTH: in_range = pwdata[15:0] >= 16'd16;
@@ -147,8 +153,8 @@ module apb_bank #(
   logic        commit_go_access;
   logic        snapshot_go_access;
 
-  // Every value below is zero outside a setup phase, so the registers
-  // take a clock only in setup and in the access phase that clears them.
+  // Every value below is zero outside a decode edge, so the registers
+  // take a clock only on that edge and on the edge that clears them.
   logic decode_clk;
 
   clock_gate u_decode_gate (

@@ -2,6 +2,10 @@
 # route_post.tcl  Nets routed again after the detailed route
 # ----------------------------------------------------------------
 
+# Not hooked into the flow: the layout of the current netlist needs no net
+# routed again. It runs at commit af9342e (release 1.3), where
+# flow/config.mk sets POST_DETAIL_ROUTE_TCL to flow/route_post.tcl.
+#
 # Hook after the flow's detailed route and its antenna repair (the
 # detailed-route stage's design is open, its router arguments in the
 # global all_args; the hook runs inside a procedure). Each net named in route_again.txt loses its wire and is
