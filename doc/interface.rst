@@ -60,7 +60,10 @@ Firetail-TRG block specification, section 4.5.
 
 The port is an APB slave with zero wait states once ``apb_pready`` is high.
 ``apb_pready`` is low while the APB domain is in reset and for its
-synchronizer's release cycles. Accesses are 32 bits wide at word addresses,
+synchronizer's release cycles. It rises on the third rising edge of
+``apb_pclk`` after ``apb_presetn`` rises, so the fourth is the first edge
+that finds it high. A transfer may start before then, and its access phase
+waits for ``apb_pready`` (specification, section 5.2). Accesses are 32 bits wide at word addresses,
 and ``apb_paddr[1:0]`` is ignored.
 
 2 Registers
@@ -108,6 +111,7 @@ Field ranges. A write that puts a field outside its range completes with
 Field                Range
 ===================  =========
 K                    2 .. 9
+END_THRESHOLD        1 .. 131,071
 L                    16 .. 255
 N                    4 .. 64
 MAX_WIDTH            16 .. 65,535
@@ -142,6 +146,6 @@ candidate with 256 entries in the ring              candidate dropped, ``DROP_FU
 ``rec_ready`` low for any time                      pairing stalls; sample path, pulse finder,
                                                     classifier and queue writes run on
 reset in a phase of a commit or a snapshot          as in the specification, sections 5.3 and 5.4
-APB access in the first cycle after ``apb_pready``  completes normally
-rises
+APB transfer started while ``apb_pready`` is low,   waits in its access phase until ``apb_pready``
+after ``apb_presetn`` rises                         rises, then completes and takes effect
 ==================================================  ===============================================

@@ -343,8 +343,10 @@ Reset               Minimum       Effect of this reset alone
 
 While a domain is in reset, including the two release cycles of its
 synchronizer, its ports accept no transfer: ``rec_valid`` is low, and
-``apb_pready`` is low. The first APB access may start in the first
-``apb_pclk`` cycle after ``apb_pready`` rises.
+``apb_pready`` is low. An APB transfer may start in any cycle in which
+``apb_presetn`` is high. One whose access phase begins while ``apb_pready``
+is still low waits in that phase until ``apb_pready`` rises, and then
+completes and takes effect as any other transfer does.
 
 5.3 Commit handshake
 --------------------
@@ -423,8 +425,9 @@ channel are enabled when the sample on the port differs from them, a
 compare that has about 4 ns after the sample bus's 2.7 ns input delay.
 The channel gate above them (below) has both compares in its enable.
 The APB decode and read-data gates open on a setup phase (``apb_psel``
-high and ``apb_penable`` low), which has 9 ns of the 20 ns ``apb_pclk``
-period after the ports' 11 ns input delay.
+high and ``apb_penable`` low) or on an access phase that waits for
+``apb_pready``, which has 9 ns of the 20 ns ``apb_pclk`` period after the
+ports' 11 ns input delay.
 
 The gated groups below take no clock at idle (noise-only samples,
 baselines tracking, no pulse, no APB access).
@@ -480,7 +483,7 @@ baselines tracking, no pulse, no APB access).
    * - Core staging and shadows, snapshot hold
      - capture or apply of a commit, capture of a snapshot
    * - APB configuration, decode and read data
-     - a write to the register, a setup phase or the access phase after it, a read setup
+     - a write to the register, a setup phase or an access phase waiting for ``apb_pready``, the access phase after either, a read in either
 
 The baseline's bits 19..12 move only when the update carries across a
 multiple of 2^12. Whether it does is known only at the end of the loop's
