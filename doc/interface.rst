@@ -102,7 +102,10 @@ Offset   Name                 Access  Reset         Fields
 =======  ===================  ======  ============  =========================================
 
 Counters are 16 bits wide, saturate at 65,535 and are cleared only by a core
-reset. Undefined bits read 0.
+reset. Undefined bits read 0. ``SNAP_PAIRS`` counts a pair record when its
+second beat is sent. A snapshot taken after a core reset, before the first
+sample reaches the compare stage, reads ``SNAP_TIMESTAMP`` 0 and
+``SNAP_STATUS.GUARD`` 1.
 
 Field ranges. A write that puts a field outside its range completes with
 ``apb_pslverr`` and leaves the whole register unchanged.
@@ -119,7 +122,9 @@ MAX_WIDTH            16 .. 65,535
 
 ``CONTROL.LOAD_TIME`` is cleared by the APB side when the commit that carried
 it is acknowledged. ``SNAPSHOT.VALID`` and ``SNAPSHOT.LOST`` are cleared by
-the next write of ``SNAPSHOT.GO``.
+the next write of ``SNAPSHOT.GO``. Any write to ``SNAPSHOT`` while
+``SNAPSHOT.BUSY`` is 1 completes with ``apb_pslverr``. A write with GO = 0
+while the snapshot is idle changes nothing, so VALID and LOST stay.
 
 3 Where requests meet
 =====================
@@ -132,14 +137,22 @@ Case                                                Outcome
 ==================================================  ===============================================
 APB write to a configuration register, COMMIT busy  ``apb_pslverr``, register unchanged
 write of ``COMMIT.GO`` while busy                   ``apb_pslverr``, no second commit
-write of ``SNAPSHOT.GO`` while busy                 ``apb_pslverr``, no second snapshot
-read of a snapshot register while a snapshot runs   the previous kept snapshot
+write to ``SNAPSHOT`` while busy                    ``apb_pslverr``, no second snapshot
+read of a snapshot register while a snapshot runs   the previous kept snapshot until
+                                                    ``SNAPSHOT.VALID`` is set. The registers take
+                                                    the new snapshot on the edge that sets VALID,
+                                                    while BUSY can still read 1
 write to a RO register                              ignored, no error
 commit during a pulse, ``L`` changed or ENABLE 0    pulse ended without candidate, ``ABORTED`` + 1,
                                                     guard restarts if ``L`` changed
-commit during a pulse, other fields                 pulse continues, new values from the next sample
+commit during a pulse, other fields                 pulse continues, new values from the samples in
+                                                    the specification, section 5.3
 commit with LOAD_TIME                               queue emptied, open and waiting pulses
                                                     discarded and counted, timestamp loaded
+commit with LOAD_TIME during a pulse that also      the open pulse counts in ``ABORTED`` only. The
+changes ``L`` or clears ENABLE                      candidates in the holding register and in the
+                                                    classifier and the unscanned S2 entries count
+                                                    in ``DISCARDED``
 queue write against a scan read                     the write wins the cycle; the scan waits
 candidate while the holding register is full        candidate dropped, ``DROP_BUSY`` + 1
 candidate with 256 entries in the ring              candidate dropped, ``DROP_FULL`` + 1

@@ -63,8 +63,9 @@ sample captured at the third rising edge of ``core_clk`` after
 synchronizer, and the next edge captures the first sample). Each later
 sample has the timestamp of the previous one plus 1. A commit with
 ``CONTROL.LOAD_TIME`` set loads ``TIME_LOAD`` as the timestamp of the first
-sample that the new configuration applies to (section 5.3). All times
-below are timestamps, and differences of timestamps are taken modulo 2^32.
+sample that the compare stage processes after the commit is applied (section
+5.3). All times below are timestamps, and differences of timestamps are
+taken modulo 2^32.
 
 2.2 Front end
 -------------
@@ -90,11 +91,15 @@ The first sample after a core reset loads ``b = x << 8`` in place of the
 update, so a channel starts on its baseline.
 
 Pulse length limit. Each channel counts its consecutive samples with
-``active`` true. When the count reaches ``MAX_WIDTH`` the channel enters
-``release``: its baseline updates on every sample, pulse or not. Release
-ends, and the count restarts from 0, at the first sample with ``hit``
-false. This frees a channel whose baseline has settled below a step in the
-input, which would otherwise stay frozen.
+``active`` true. The sample at which the count reaches ``MAX_WIDTH`` is
+still frozen, and from the next sample the channel is in ``release``: its
+baseline updates on every sample, pulse or not. Release ends at the first
+sample with ``hit`` false. That sample still updates the baseline, and the
+count after it is 0, even while the channel stays active through its hold.
+This frees a channel whose baseline has settled below a step in the input,
+which would otherwise stay frozen. A channel whose count is already past a
+newly committed, lower ``MAX_WIDTH`` enters release from its next active
+sample.
 
 The baseline loop is one cycle: ``b`` of sample ``t + 1`` depends on ``b``,
 ``x`` and ``hit`` of sample ``t``.
@@ -138,8 +143,12 @@ a sample with ``total(t) >= START_THRESHOLD`` opens a pulse with
 active (section 3.3). While a pulse is open, the first sample with
 ``total(t) < END_THRESHOLD`` closes it with ``t_end = t``. The pulse also
 closes at ``t_end = t_start + MAX_WIDTH`` if it has not closed before, and is
-then flagged LONG. After a LONG close, no pulse opens until a sample with
-``total < END_THRESHOLD`` has been seen.
+then flagged LONG. A pulse whose total first falls below ``END_THRESHOLD``
+at ``t_start + MAX_WIDTH`` closes normally, without LONG. A pulse that is
+already ``MAX_WIDTH`` or longer under a newly committed value closes LONG
+at the first sample of the new value, with its elapsed width. After a LONG
+close, no pulse opens until a sample with ``total < END_THRESHOLD`` has been
+seen. The sample that re-arms the finder does not itself open a pulse.
 
 The width is ``t_end - t_start`` (1 .. 65,535). The pre-trigger is
 ``P = L - D``, with the look-back ``L`` in 16 .. 255, so ``P`` is 9 .. 248.
@@ -152,7 +161,9 @@ The pulse window is the samples ``[t_start - P, t_end)``. For each region
 A sample can lie in two windows: when ``t_start - P`` of a pulse is before
 ``t_end`` of the previous pulse, the overlap counts in both, and the later
 candidate is flagged OVERLAP. The first pulse after a reset, a commit that
-changes ``L`` or a timestamp load has no previous pulse.
+changes ``L`` or a timestamp load has no previous pulse. A pulse ended by a
+commit is no previous pulse. The previous pulse stays the last one that
+closed, unless the commit changed ``L``.
 
 3.2 Running sums
 ----------------
@@ -171,7 +182,10 @@ After a core reset, and after a commit that changes ``L``, the delay line
 holds stale data. The guard then starts: the running sums are cleared once,
 every new aligned sample is added, and the delay-line output is taken as
 zero until ``P`` new samples have been written. Start marks are ignored
-while the guard is active. When the guard ends each running sum is exactly
+while the guard is active. After a commit that changes ``L``, start marks
+are also ignored in the sample that the commit applies to, and the running
+sums restart from the ``P`` samples after it, so the guard blocks starts
+for ``P + 1`` samples. When the guard ends each running sum is exactly
 the sum of its last ``P`` samples, whatever the region sums were during the
 refill.
 
@@ -181,7 +195,7 @@ refill.
 A commit that changes ``L``, or that clears ``CONTROL.ENABLE``, ends an open
 pulse without a candidate and counts it in ``ABORTED``. A commit that
 changes other fields leaves an open pulse open, and the new values apply
-from the first sample after the commit is applied.
+from the samples given in section 5.3.
 
 4 Candidates and pairs
 ======================
@@ -190,9 +204,14 @@ from the first sample after the commit is applied.
 --------------
 
 A closed pulse is a candidate. It waits in one holding register for the
-classifier, which accepts one candidate every 8 cycles. A candidate that
-closes while the holding register is still full is dropped and counted in
-``DROPPED_BUSY``.
+classifier, which accepts one candidate every 8 cycles. The classifier
+takes the held candidate in the first cycle at least 8 cycles after its
+previous take, and a candidate that closes in the cycle of a take enters
+the holding register. A candidate that closes while the holding register
+is still full is dropped and counted in ``DROPPED_BUSY``. A commit that
+changes ``R`` or ``A`` applies to every candidate that the classifier takes
+two cycles before the commit is applied or later, the held one included.
+A candidate taken earlier keeps the old values.
 
 The classifier works on full-width array integrals: ``top`` and ``bottom``
 are the 26-bit sums of the region integrals of each array, and
@@ -203,8 +222,9 @@ are the 26-bit sums of the region integrals of each array, and
   difference.
 * The brightest top region is the index of the largest top-region integral,
   the lowest index on a tie.
-* Flag SATURATED is set when any region integral saturated, or ``top`` or
-  ``bottom`` exceeds 2^24 - 1.
+* Flag SATURATED is set when the sum of any region integral exceeds
+  2^24 - 1, or ``top`` or ``bottom`` exceeds 2^24 - 1. A sum that reaches
+  2^24 - 1 exactly does not set it.
 
 Only the record stores ``top`` and ``bottom`` saturated to 24 bits.
 
@@ -275,14 +295,29 @@ one S1 matches, the engine reads that S1's full record and emits a pair
 record. Otherwise the S2 produces nothing. An S1 can be paired with several
 S2s. With ``DRIFT_MIN > DRIFT_MAX`` nothing matches.
 
+A commit that changes ``DRIFT_MIN`` or ``DRIFT_MAX`` applies to every S2
+that is not yet decided when the commit is applied, and the S2 under way
+restarts its scan from the oldest entry. Entries that the old
+``DRIFT_MAX`` has already retired are not brought back. Whether an S2 is
+still undecided at that moment depends on the engine's scan, so it is free
+for an S2 written to the queue within its decision time (below) before the
+commit is applied.
+
 The engine scans at least one entry per cycle while a candidate is written
-every 8 cycles. Back-pressure on ``rec_ready`` stalls the pairing engine
-only. The record output holds two pair records, one being sent and one
-waiting. An S2 without a pair is scanned once its outcome is decided. An S2
-with a pair counts as scanned only when its record enters the waiting place,
-and no later S2 is decided before that. So under a stall at most two pair
-records are ahead of the oldest unscanned S2, and S2s without a pair behind
-them wait too.
+every 8 cycles. An S2 is decided within 9 cycles plus one cycle per entry
+scanned, write cycles apart, counted from the cycle in which it becomes the
+S2 under way (its queue write, when no other S2 waits). A pair record enters
+the record output at most 4 cycles after the decision, and its first beat is
+on the port one cycle later. With a one-entry scan the decision comes 10
+cycles after the queue write and the first beat 15 cycles after it. The S1
+read of the previous pair, retirement reads and the classification of
+entries written ahead of the S2 add cycles to this. Back-pressure on
+``rec_ready`` stalls the pairing engine only. The record output holds two
+pair records, one being sent and one waiting. An S2 without a pair is
+scanned once its outcome is decided. An S2 with a pair counts as scanned
+only when its record enters the waiting place, and no later S2 is decided
+before that. So under a stall at most two pair records are ahead of the
+oldest unscanned S2, and S2s without a pair behind them wait too.
 
 4.5 Pair record
 ---------------
@@ -384,6 +419,25 @@ core reset at any phase                   core disabled; if the request is still
 A commit is applied between 4 and 8 core cycles after the ``apb_pclk``
 edge that completes the write to ``COMMIT``. Tests keep the events that a
 commit affects further than that from the commit.
+
+Within the pipeline the new values take effect at fixed samples, because
+every unit times them from the cycle in which the commit is applied. The
+table counts from sample ``S``, the first sample that the compare stage
+processes after the apply, which is the sample that ``TIME_LOAD`` numbers.
+
+====================================================  ====================================
+Field                                                 First sample that uses the new value
+====================================================  ====================================
+``CHANNEL_THRESHOLD``                                 ``S + 5``
+``K``, ``HOLD``, ``MAX_WIDTH`` of the length limit    ``S + 6``
+``START_THRESHOLD``, ``END_THRESHOLD``                ``S``
+``L`` (guard and running sums)                        ``S``, an open pulse ends at ``S - 1``
+``ENABLE``, ``N``, ``MAX_WIDTH`` of the pulse finder  ``S - 1`` (``S`` for ENABLE set with
+                                                      LOAD_TIME)
+====================================================  ====================================
+
+``R``, ``A`` and the drift window apply to candidates and S2s as given in
+sections 4.1 and 4.4.
 
 5.4 Snapshot handshake
 ----------------------
@@ -563,15 +617,16 @@ end.
 6 Throughput and latency
 ========================
 
-=====================================  ================================
+=====================================  ===================================
 Figure                                 Value
-=====================================  ================================
+=====================================  ===================================
 Samples accepted                       32 per cycle, always
 Candidates                             one per 8 cycles, sustained
 Queue scan                             at least one entry per cycle
+S2 decision                            9 cycles plus one per entry scanned
 Port to total-sum compare (``D``)      7 cycles
 Baseline update                        1 cycle
-=====================================  ================================
+=====================================  ===================================
 
 7 Floorplan and clocking
 ========================
