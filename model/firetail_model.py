@@ -100,6 +100,11 @@ OP_APB_RESET    = 4
 OP_RECORD_STALL = 5
 OP_POLL         = 6
 OP_OFFSET_START = 7
+OP_RELEASE_WRITE = 8
+OP_RELEASE_READ  = 9
+
+RELEASE_CODES = (OP_RELEASE_WRITE, OP_RELEASE_READ)
+SETUP_SHIFT   = 16
 
 
 class CaseError(Exception):
@@ -128,6 +133,8 @@ def field_in_range(address, data):
         return 4 <= (data & 0x7F) <= 64
     if address == MAX_WIDTH:
         return (data & 0xFFFF) >= 16
+    if address == END_THRESHOLD:
+        return (data & 0x1FFFF) >= 1
     return True
 
 # ----------------------------------------------------------------
@@ -381,6 +388,12 @@ TRANSFER_COMPLETE_NS = 1.5 * APB_PERIOD_NS
 TRANSFER_RELEASE_NS  = 2.0 * APB_PERIOD_NS
 READY_AFTER_NS       = 2.0 * APB_PERIOD_NS
 
+# Operations 8 and 9 start their setup phase at the falling edge at which
+# apb_presetn rises, or whole apb_pclk cycles later, and complete no earlier
+# than the fourth rising edge after the rise, the first that finds
+# apb_pready high.
+READY_EDGE_NS        = 3.5 * APB_PERIOD_NS
+
 
 def core_edge_time(cycle, period_ns=CORE_PERIOD_NS):
     return (cycle + 0.5) * period_ns
@@ -461,6 +474,8 @@ class ApbSide:
         self.registers = dict(CONFIG_RESET)
         self.free_ns = 0.0
         self.free_exact = True
+        self.bus_free_ns = 0.0
+        self.releases = []
         self.commit = None
         self.commit_busy = False
         self.snapshot = None
@@ -477,15 +492,19 @@ class ApbSide:
         self.reads = []
 
     def run(self):
+        self.releases = [transfer_start(op.cycle, self.period) + op.a * APB_PERIOD_NS
+                         for op in self.ops if op.code == OP_APB_RESET]
         for op in self.ops:
             handler = {
-                OP_WRITE:        self.write,
-                OP_READ:         self.read,
-                OP_CORE_RESET:   self.core_reset,
-                OP_APB_RESET:    self.apb_reset,
-                OP_RECORD_STALL: self.stall,
-                OP_POLL:         self.poll,
-                OP_OFFSET_START: self.offset,
+                OP_WRITE:         self.write,
+                OP_READ:          self.read,
+                OP_CORE_RESET:    self.core_reset,
+                OP_APB_RESET:     self.apb_reset,
+                OP_RECORD_STALL:  self.stall,
+                OP_POLL:          self.poll,
+                OP_OFFSET_START:  self.offset,
+                OP_RELEASE_WRITE: self.write,
+                OP_RELEASE_READ:  self.read,
             }[op.code]
             handler(op)
         return self
@@ -497,11 +516,28 @@ class ApbSide:
             raise CaseError(f"cycle {op.cycle}: {op.note or 'handshake'} waits behind another operation")
         return start
 
+    def release_start(self, op):
+        # The bench waits for the next rise of apb_presetn, so the previous
+        # transfer must have left the bus before it.
+        edge_ns = core_edge_time(op.cycle, self.period)
+        release_ns = next((r for r in self.releases if r > edge_ns), None)
+        if release_ns is None:
+            raise CaseError(f"cycle {op.cycle}: no APB reset ends after a transfer at release")
+        if self.bus_free_ns >= release_ns:
+            raise CaseError(f"cycle {op.cycle}: transfer at release waits behind another operation")
+        start = release_ns + (op.a >> SETUP_SHIFT) * APB_PERIOD_NS
+        return start, max(start + TRANSFER_COMPLETE_NS, release_ns + READY_EDGE_NS)
+
     def transfer(self, op, needs_exact=False):
-        start = self.start_time(op, needs_exact)
-        self.free_ns = start + TRANSFER_RELEASE_NS
+        if op.code in RELEASE_CODES:
+            start, complete = self.release_start(op)
+        else:
+            start = self.start_time(op, needs_exact)
+            complete = start + TRANSFER_COMPLETE_NS
+        self.free_ns = complete + TRANSFER_RELEASE_NS - TRANSFER_COMPLETE_NS
+        self.bus_free_ns = self.free_ns
         self.free_exact = True
-        return start, start + TRANSFER_COMPLETE_NS
+        return start, complete
 
     def overlaps(self, handshake, begin_ns, end_ns):
         return handshake is not None and begin_ns <= handshake.done_ns + 2 * APB_PERIOD_NS \
@@ -599,6 +635,7 @@ class ApbSide:
         if address == SNAPSHOT and self.snapshot is not None:
             done_ns = max(done_ns, self.snapshot.done_ns)
         self.free_ns = apb_falling_after(done_ns) + 3 * APB_PERIOD_NS
+        self.bus_free_ns = self.free_ns
         self.free_exact = False
         if address == COMMIT and (op.b & 1) and (op.c & 1) == 0:
             if self.commit_busy:

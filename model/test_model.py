@@ -206,6 +206,41 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(decision_cycles(7), [0, 7, 14, 21, 28])
 
 
+# ----------------------------------------------------------------
+# APB side
+# ----------------------------------------------------------------
+
+
+def release_commit(setup):
+    # APB reset from the falling edge at 20 ns for 4 cycles, so apb_presetn
+    # rises at 100 ns and apb_pready at the rising edge at 150 ns.
+    ops = [Op(0, model.OP_APB_RESET, 4),
+           Op(0, model.OP_RELEASE_WRITE, model.COMMIT | (setup << model.SETUP_SHIFT), 1)]
+    return model.ApbSide(ops).run().handshakes[0].complete_ns
+
+
+class ApbSideTest(unittest.TestCase):
+    def test_end_threshold_range(self):
+        self.assertFalse(model.field_in_range(model.END_THRESHOLD, 0))
+        self.assertTrue(model.field_in_range(model.END_THRESHOLD, 1))
+        self.assertTrue(model.field_in_range(model.END_THRESHOLD, 0x1FFFF))
+
+    def test_end_threshold_zero_is_refused(self):
+        ops = [Op(0, model.OP_APB_RESET, 4), Op(20, model.OP_WRITE, model.END_THRESHOLD, 1),
+               Op(30, model.OP_WRITE, model.END_THRESHOLD, 0)]
+        apb = model.ApbSide(ops).run()
+        self.assertEqual([op.c for op in ops[1:]], [0, 1])
+        self.assertEqual(apb.registers[model.END_THRESHOLD], 1)
+
+    def test_release_transfer_waits_for_the_fourth_edge(self):
+        self.assertEqual([release_commit(setup) for setup in range(4)], [170.0, 170.0, 170.0, 190.0])
+
+    def test_release_transfer_takes_effect(self):
+        ops = [Op(0, model.OP_APB_RESET, 4),
+               Op(0, model.OP_RELEASE_WRITE, model.START_THRESHOLD, 0x1234)]
+        self.assertEqual(model.ApbSide(ops).run().registers[model.START_THRESHOLD], 0x1234)
+
+
 class HarnessTest(unittest.TestCase):
     def test_wrong_expectation_is_caught(self):
         with self.assertRaises(AssertionError):
