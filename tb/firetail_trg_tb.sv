@@ -17,6 +17,7 @@ module firetail_trg_tb;
   localparam int  READY_LIMIT        = 1000;
   localparam int  ERROR_LIMIT        = 10;
   localparam int  RESET_ACT_EDGES    = 3;
+  localparam int  READY_EDGE         = 4;
 
   localparam int  TRANSFER_DONE      = 0;
   localparam int  TRANSFER_ABORTED   = 1;
@@ -29,6 +30,8 @@ module firetail_trg_tb;
   localparam int  OP_RECORD_STALL    = 5;
   localparam int  OP_APB_POLL        = 6;
   localparam int  OP_START_OFFSET    = 7;
+  localparam int  OP_RELEASE_WRITE   = 8;
+  localparam int  OP_RELEASE_READ    = 9;
 
   localparam logic [11:0] SNAPSHOT_ADDR        = 12'h00C;
   localparam logic [11:0] SNAP_TIMESTAMP_ADDR  = 12'h040;
@@ -512,30 +515,42 @@ module firetail_trg_tb;
   // high, access phase from the next falling edge, completion at the first
   // rising edge with apb_pready high. An APB reset abandons the transfer,
   // and the operation is then repeated once the port is ready again.
+  //
+  // A transfer at release (setup_cycle 0 or more) does not wait for the
+  // port. Its setup phase starts at the falling edge at which apb_presetn
+  // next rises, or setup_cycle apb_pclk cycles later, and its access phase
+  // waits for apb_pready.
   task automatic apb_transfer(input  bit          write,
                               input  logic [11:0] address,
                               input  logic [31:0] write_data,
+                              input  int          setup_cycle,
                               output logic [31:0] read_data,
                               output logic        slave_error,
                               output int          status);
     int waits;
     int resets_at_start;
+    int ready_edge;
 
     read_data   = '0;
     slave_error = 1'b0;
     status      = TRANSFER_FAILED;
 
-    // Wait for the port
-    waits = 0;
-    forever begin
-      @(negedge apb_pclk);
-      if (apb_presetn && apb_pready && apb_reset_acted)
-        break;
-      if (apb_presetn)
-        waits++;
-      if (waits > READY_LIMIT) begin
-        fail("apb_pready stays low out of reset");
-        return;
+    // Wait for the port, or for the reset release
+    if (setup_cycle >= 0) begin
+      @(posedge apb_presetn);
+      repeat (setup_cycle) @(negedge apb_pclk);
+    end else begin
+      waits = 0;
+      forever begin
+        @(negedge apb_pclk);
+        if (apb_presetn && apb_pready && apb_reset_acted)
+          break;
+        if (apb_presetn)
+          waits++;
+        if (waits > READY_LIMIT) begin
+          fail("apb_pready stays low out of reset");
+          return;
+        end
       end
     end
 
@@ -574,6 +589,15 @@ module firetail_trg_tb;
         apb_penable = 1'b0;
         return;
       end
+    end
+
+    // The setup edge of a transfer at release is rising edge setup_cycle + 1
+    // after apb_presetn rises, and apb_pready is first found high at edge 4.
+    if (setup_cycle >= 0) begin
+      ready_edge = (setup_cycle + 2 > READY_EDGE) ? setup_cycle + 2 : READY_EDGE;
+      if (setup_cycle + 2 + waits != ready_edge)
+        fail($sformatf("access to %03h at release + %0d completed at edge %0d after the release, expected %0d",
+                       address, setup_cycle, setup_cycle + 2 + waits, ready_edge));
     end
 
     read_data        = apb_prdata;
@@ -662,42 +686,63 @@ module firetail_trg_tb;
   // APB operations
   // ----------------------------------------------------------------
 
+  // Operations 8 and 9 carry the setup cycle in A[31:16]
+  function automatic int setup_cycle_of(operation_t operation);
+    if (operation.code inside {OP_RELEASE_WRITE, OP_RELEASE_READ})
+      return int'(operation.a[31:16]);
+    return -1;
+  endfunction
+
+  function automatic string access_name(bit write, int setup_cycle);
+    string name = write ? "write" : "read";
+    if (setup_cycle >= 0)
+      name = $sformatf("%s at release + %0d", name, setup_cycle);
+    return name;
+  endfunction
+
   initial begin : apb_master
     logic [31:0] read_data;
     logic        slave_error;
     int          status;
     int          poll_start;
+    int          setup_cycle;
+    string       name;
 
     wait (case_loaded);
     foreach (operations[i]) begin
-      if (!(operations[i].code inside {OP_APB_WRITE, OP_APB_READ, OP_APB_POLL}))
+      if (!(operations[i].code inside {OP_APB_WRITE, OP_APB_READ, OP_APB_POLL, OP_RELEASE_WRITE,
+                                       OP_RELEASE_READ}))
         continue;
       wait (core_cycle >= int'(operations[i].cycle));
+      setup_cycle = setup_cycle_of(operations[i]);
 
       case (operations[i].code)
-        OP_APB_WRITE: begin
-          apb_transfer(1'b1, operations[i].a[11:0], operations[i].b, read_data, slave_error, status);
+        OP_APB_WRITE, OP_RELEASE_WRITE: begin
+          name = access_name(1'b1, setup_cycle);
+          apb_transfer(1'b1, operations[i].a[11:0], operations[i].b, setup_cycle, read_data, slave_error,
+                       status);
           while (status == TRANSFER_ABORTED) begin
-            $display("write %03h at core cycle %0d cut by APB reset, repeated", operations[i].a[11:0], core_cycle);
-            apb_transfer(1'b1, operations[i].a[11:0], operations[i].b, read_data, slave_error, status);
+            $display("%s %03h at core cycle %0d cut by APB reset, repeated", name, operations[i].a[11:0], core_cycle);
+            apb_transfer(1'b1, operations[i].a[11:0], operations[i].b, -1, read_data, slave_error, status);
           end
           if (status == TRANSFER_DONE && slave_error !== operations[i].c[0])
-            fail($sformatf("write %03h = %08h: apb_pslverr %0d, expected %0d", operations[i].a[11:0],
+            fail($sformatf("%s %03h = %08h: apb_pslverr %0d, expected %0d", name, operations[i].a[11:0],
                            operations[i].b, slave_error, operations[i].c[0]));
           note_snapshot(1'b1, operations[i].a[11:0], operations[i].b, slave_error, completion_cycle);
         end
 
-        OP_APB_READ: begin
-          apb_transfer(1'b0, operations[i].a[11:0], '0, read_data, slave_error, status);
+        OP_APB_READ, OP_RELEASE_READ: begin
+          name = access_name(1'b0, setup_cycle);
+          apb_transfer(1'b0, operations[i].a[11:0], '0, setup_cycle, read_data, slave_error, status);
           while (status == TRANSFER_ABORTED) begin
-            $display("read %03h at core cycle %0d cut by APB reset, repeated", operations[i].a[11:0], core_cycle);
-            apb_transfer(1'b0, operations[i].a[11:0], '0, read_data, slave_error, status);
+            $display("%s %03h at core cycle %0d cut by APB reset, repeated", name, operations[i].a[11:0], core_cycle);
+            apb_transfer(1'b0, operations[i].a[11:0], '0, -1, read_data, slave_error, status);
           end
           if (status == TRANSFER_DONE && slave_error)
-            fail($sformatf("read %03h: apb_pslverr", operations[i].a[11:0]));
+            fail($sformatf("%s %03h: apb_pslverr", name, operations[i].a[11:0]));
           if (status == TRANSFER_DONE && (read_data & operations[i].c) !== (operations[i].b & operations[i].c))
-            fail($sformatf("read %03h: got %08h, expected %08h under mask %08h (op %0d at cycle %0d)",
-                           operations[i].a[11:0], read_data, operations[i].b, operations[i].c, i,
+            fail($sformatf("%s %03h: got %08h, expected %08h under mask %08h (op %0d at cycle %0d)",
+                           name, operations[i].a[11:0], read_data, operations[i].b, operations[i].c, i,
                            operations[i].cycle));
           note_snapshot(1'b0, operations[i].a[11:0], read_data, slave_error, completion_cycle);
         end
@@ -705,7 +750,7 @@ module firetail_trg_tb;
         OP_APB_POLL: begin
           poll_start = apb_cycle;
           forever begin
-            apb_transfer(1'b0, operations[i].a[11:0], '0, read_data, slave_error, status);
+            apb_transfer(1'b0, operations[i].a[11:0], '0, -1, read_data, slave_error, status);
             if (status == TRANSFER_DONE && slave_error)
               fail($sformatf("poll %03h: apb_pslverr", operations[i].a[11:0]));
             if (status == TRANSFER_DONE && (read_data & operations[i].b) == operations[i].c)
@@ -732,7 +777,7 @@ module firetail_trg_tb;
   initial begin : operation_check
     wait (case_loaded);
     foreach (operations[i]) begin
-      if (!(operations[i].code inside {[OP_APB_WRITE:OP_START_OFFSET]}))
+      if (!(operations[i].code inside {[OP_APB_WRITE:OP_RELEASE_READ]}))
         fail($sformatf("unknown operation %0d at cycle %0d", operations[i].code, operations[i].cycle));
       if (i > 0 && operations[i].cycle < operations[i - 1].cycle)
         fail($sformatf("operation %0d at cycle %0d is out of order", i, operations[i].cycle));
