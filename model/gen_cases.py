@@ -114,6 +114,18 @@ class Case:
             self.checks.append(("read", op, expect, exact))
         return op
 
+    def release_write(self, cycle, address, data, setup=0, error=0):
+        op = self.op(cycle, model.OP_RELEASE_WRITE, address | (setup << model.SETUP_SHIFT), data, 0,
+                     "write at release")
+        self.checks.append(("error", op, error))
+        return op
+
+    def release_read(self, cycle, address, expect=None, setup=0):
+        op = self.op(cycle, model.OP_RELEASE_READ, address | (setup << model.SETUP_SHIFT), 0, 0,
+                     "read at release")
+        self.checks.append(("read", op, expect, True))
+        return op
+
     def poll(self, cycle, address, mask=1, value=0):
         return self.op(cycle, model.OP_POLL, address, mask, value, "poll")
 
@@ -1113,6 +1125,140 @@ def directed_apb():
 
 
 # ----------------------------------------------------------------
+# Access at reset release and the END_THRESHOLD range
+# ----------------------------------------------------------------
+
+RELEASE_ACCESSES = ("write", "identifier", "configuration", "commit", "snapshot", "range")
+
+
+def release_access(case, reset, access, setup):
+    # Every access at release is listed on the reset's own cycle, so the
+    # bench is waiting for the rise of apb_presetn before it comes.
+    if access == "write":
+        address, value = ((START_THRESHOLD, 0x1234), (DRIFT_MIN, 0x2ABCD))[setup % 2]
+        case.release_write(reset, address, value, setup)
+        case.read(reset + 40, address, expect=value)
+    elif access == "identifier":
+        case.release_read(reset, ID, model.ID_VALUE, setup)
+    elif access == "configuration":
+        address = (FRONT_END, DRIFT_MAX)[setup % 2]
+        case.release_read(reset, address, model.CONFIG_RESET[address], setup)
+    elif access == "commit":
+        case.release_write(reset, COMMIT, 1, setup)
+        case.read(reset + 1, COMMIT, expect=1)
+        case.poll(reset + 2, COMMIT)
+        case.read(reset + 3, COMMIT, expect=0)
+    elif access == "snapshot":
+        case.release_write(reset, SNAPSHOT, 1, setup)
+        case.poll(reset + 1, SNAPSHOT)
+        case.read(reset + 2, SNAPSHOT, expect=2)
+        case.read(reset + 3, SNAP_CANDIDATES)
+        case.read(reset + 4, SNAP_STATUS, exact=False)
+    else:
+        address, value = ((LOOKBACK, 15), (FRONT_END, 0x0FFF0001))[setup % 2]
+        case.release_write(reset, address, value, setup, error=1)
+        case.read(reset + 40, address, expect=model.CONFIG_RESET[address])
+
+
+def apb_reset_release():
+    case = Case("apb_reset_release", 6000, seed=1414)
+    reset_all(case)
+    config = TRAFFIC_CONFIG
+    _, cycle = case.setup(config)
+
+    # APB reset alone, with the core running on its shadows. A pair ahead
+    # of each reset fills the counters that the snapshots read. The commit
+    # at release carries the reset configuration, so it disables the core
+    # and the pair after it gives no candidate.
+    disabled = []
+    for setup in (0, 1):
+        for access in RELEASE_ACCESSES:
+            reset = cycle + 160
+            traffic(case, reset - 160, reset - 40)
+            case.apb_reset(reset)
+            release_access(case, reset, access, setup)
+            cycle = reset + 100
+            if access == "commit":
+                traffic(case, reset + 100, reset + 220)
+                disabled.append(reset + 100)
+                _, _, cycle = case.snapshot(reset + 300, (SNAP_CANDIDATES, SNAP_STATUS), exact=False)
+                _, cycle = case.commit(case.configure(cycle, config))
+    case.lines = min(case.lines, cycle + 200)
+    result = case.build()
+    classes_as_planned(case, result)
+
+    status = [op for op in result.ops if op.code == model.OP_READ and op.a == SNAP_STATUS]
+    expect(len(status) == 4 and all(op.c & 1 for op in status), "apb_reset_release: ENABLED masked")
+    expect([op.b & 1 for op in status] == [0, 1, 0, 1], "apb_reset_release: ENABLED after the commits")
+    expect(len(result.records) == 12, f"apb_reset_release: {len(result.records)} records")
+    late = [c for c in result.core.candidates if any(0 <= c.start_line - line < 120 for line in disabled)]
+    expect(not late, "apb_reset_release: candidate while the core is disabled")
+    return case
+
+
+def both_resets_release():
+    case = Case("both_resets_release", 3000, seed=1515)
+    reset_all(case)
+    _, cycle = case.setup(TRAFFIC_CONFIG)
+
+    # Both resets together, samples at rest. The core comes out of its
+    # reset long before apb_pready rises. At setup cycle 2 the setup edge is
+    # the one at which apb_pready rises, and the access phase has no wait.
+    for setup in (0, 1, 2):
+        for access in RELEASE_ACCESSES:
+            reset = cycle + 20
+            case.core_reset(reset)
+            case.apb_reset(reset)
+            release_access(case, reset, access, setup)
+            cycle = reset + 100
+    case.lines = min(case.lines, cycle + 200)
+    case.build()
+    return case
+
+
+def end_threshold_zero():
+    case = Case("end_threshold_zero", 2500, seed=1616)
+    reset_all(case)
+    config = Config(enable=True, k=4, hold=0, channel_threshold=30, start_threshold=1500,
+                    end_threshold=1, lookback=16, prompt_length=4, ratio=100, asymmetry=24,
+                    drift_min=20, drift_max=200, max_width=64)
+    cycle = case.configure(24, config)
+
+    # Both range ends are taken. The refused value is written last, so a
+    # register that took it would go to the core with the commit.
+    case.write(cycle, END_THRESHOLD, 0x1FFFF)
+    case.read(cycle + WRITE_SPACING, END_THRESHOLD, expect=0x1FFFF)
+    case.write(cycle + 2 * WRITE_SPACING, END_THRESHOLD, 1)
+    case.write(cycle + 3 * WRITE_SPACING, END_THRESHOLD, 0, error=1)
+    case.read(cycle + 4 * WRITE_SPACING, END_THRESHOLD, expect=1)
+    apply, _ = case.commit(cycle + 5 * WRITE_SPACING)
+
+    # At END_THRESHOLD 1 a pulse holds open while any channel is active.
+    # Each S2 outlasts MAX_WIDTH and closes LONG, and the next pair can
+    # open only once the total has fallen to zero.
+    line = apply + 100
+    long_pairs = []
+    for _ in range(3):
+        case.pulse(line, "S1", case.rng.sample(ALL_CHANNELS, 8), shape=(400, 400))
+        case.pulse(line + 100, "S2", case.rng.sample(ALL_CHANNELS, 16), shape=(150,) * 100)
+        long_pairs.append(line + 100)
+        line += 400
+    case.snapshot(line, (SNAP_CANDIDATES, SNAP_PAIRS, SNAP_DROP_BUSY, SNAP_ABORTED))
+    case.lines = line + 300
+    result = case.build()
+    classes_as_planned(case, result)
+
+    expect(len(result.records) == 3, f"end_threshold_zero: {len(result.records)} records")
+    for start in long_pairs:
+        record = record_for(result, start)
+        expect(record is not None and record["s2_flags"] & 2 and record["s2_width"] == 64,
+               f"end_threshold_zero: S2 at {start} not closed LONG")
+    reads = {op.a: op for op in result.ops if op.code == model.OP_READ}
+    expect(reads[SNAP_CANDIDATES].b == 6, "end_threshold_zero: candidates")
+    return case
+
+
+# ----------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------
 
@@ -1129,6 +1275,9 @@ RUNS = {
     "directed_window":    directed_window,
     "time_wrap":          time_wrap,
     "directed_apb":       directed_apb,
+    "apb_reset_release":   apb_reset_release,
+    "both_resets_release": both_resets_release,
+    "end_threshold_zero":  end_threshold_zero,
 }
 
 

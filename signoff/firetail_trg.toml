@@ -93,6 +93,17 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # ----------------------------------------------------------------
+# Second bench
+# ----------------------------------------------------------------
+
+# The main bench holds the command's twelve runs, so these cases run on a
+# second instance of the same bench.
+[[extra_bench]]
+top      = "firetail_trg_tb"
+files    = ["tb/firetail_trg_tb.sv"]
+plusargs = ["+test=apb_reset_release", "+test=both_resets_release", "+test=end_threshold_zero"]
+
+# ----------------------------------------------------------------
 # Scan inserted at layout
 # ----------------------------------------------------------------
 
