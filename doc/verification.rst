@@ -19,8 +19,12 @@ model's. Cases are generated files and are committed with their generator.
 2 Runs
 ======
 
-The testbench has the twelve runs below, selected by ``+test=NAME``, which
-is also the folder of the case under ``tests/cases/``.
+The testbench has the fifteen runs below, selected by ``+test=NAME``, which
+is also the folder of the case under ``tests/cases/``. The sign-off command
+takes at most twelve runs of one bench, so the last three are runs of a
+second instance of the same bench in the sign-off configuration. The
+``bench`` check plays the first twelve only, and the ``coverage`` and
+``mutants`` checks play all fifteen.
 
 =======================  ==============================================================
 Run                      Content
@@ -54,6 +58,19 @@ Run                      Content
                          retirement under a long stall
 ``directed_apb``         out-of-range writes, writes during a commit, burst drops,
                          large S2 areas for the classifier widths
+``apb_reset_release``    APB reset alone, each followed by one transfer whose setup
+                         phase falls in the first or second ``apb_pclk`` cycle after
+                         the release: a configuration write read back later, an ID
+                         read, a configuration read, ``COMMIT.GO`` with
+                         ``COMMIT.BUSY`` and a commit of the reset configuration that
+                         disables the core, ``SNAPSHOT.GO`` with ``SNAPSHOT.VALID``,
+                         and an out-of-range write
+``both_resets_release``  the same transfers after both resets together, also with
+                         the setup phase in the third cycle, whose access phase has no
+                         wait state
+``end_threshold_zero``   a write of ``END_THRESHOLD`` = 0 that is refused, both range
+                         ends, then three pairs at ``END_THRESHOLD`` = 1 whose S2
+                         closes LONG at ``MAX_WIDTH`` = 64
 =======================  ==============================================================
 
 3 Case format
@@ -95,13 +112,26 @@ Opcode  Operation            Words
 6       APB wait             poll A until (read AND B) == C, at most 1,000 APB cycles
 7       offset start times   from here on, S2_START fields are compared after adding a
                              constant learned from the first record that follows
+8       write at release     A[11:0] address, A[31:16] setup cycle S, B data, C expected
+                             ``apb_pslverr`` (0 or 1)
+9       read at release      A[11:0] address, A[31:16] setup cycle S, B expected data,
+                             C mask (bits compared)
 ======  ===================  ==========================================================
 
 Both resets are low from time 0. Every case begins with a core reset and an
 APB reset at cycle 0, and their ends release the block. ``rec_ready`` is high
 unless an operation 5 holds it low. ``apb_pclk`` runs at
 20 ns and ``core_clk`` at the run's ``+period_ns``, starting together at time 0.
-APB operations wait for ``apb_pready``.
+
+Operations 1, 2 and 6 start their setup phase at a falling edge of
+``apb_pclk`` at which ``apb_pready`` is high. Operations 8 and 9 wait for the
+next rise of ``apb_presetn`` after ``CYCLE`` instead. ``apb_presetn`` rises at
+a falling edge, and the setup phase starts there (S = 0) or S cycles later,
+so that rising edge S + 1 after the rise samples it. The access phase then
+waits for ``apb_pready``, and the bench fails the transfer unless it
+completes at rising edge 4 after the rise, or at edge S + 2 when that is
+later. An operation 8 or 9 is listed on the cycle of its reset, and no other
+APB operation may still be running when the reset ends.
 
 3.3 ``records.hex``
 -------------------
@@ -123,7 +153,8 @@ the candidates counted by ``SNAP_CANDIDATES`` in the same interval.
 ==================
 
 The ``mutants`` check of the sign-off command draws 30 mutants over all
-modules and 20 more in control logic, and plays the twelve runs on each.
+modules and 20 more in control logic, and plays every run on each. The
+runs M3 to M5 below played the first twelve.
 The clock gates of the current RTL changed the draw. Run M3
 (``signoff run --only lock,design,bench,coverage,mutants -j 6`` at commit
 ``3ed5561``) caught 24 of the 30 and 17 of the 20. Two of its survivors
