@@ -92,8 +92,11 @@ section 2.
      - An APB write just after reset release was lost while the
        synchronizer still held the registers in reset.
      - moderate
-     - ``apb_pready`` low until the synchronized reset releases.
-     - ``apb_reset``, ``directed_apb``
+     - ``apb_pready`` low until the synchronized reset releases. A
+       transfer that starts earlier waits in its access phase and is
+       decoded there.
+     - ``apb_reset``, ``directed_apb``, ``apb_reset_release``,
+       ``both_resets_release``
    * - R11
      - L = 0 read the address being written, and L below D gave a negative
        P.
