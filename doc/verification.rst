@@ -430,3 +430,33 @@ delay on its flip-flops, because with zero-delay models a flip-flop behind a
 deeper clock buffer would take its neighbour's new value. Run R7's final
 netlist passes in 6 s, reading the same values as the RTL in all 86 register
 reads, and a copy with the core reset synchronizer's reset pin at X fails.
+
+7 Limits of the runs
+====================
+
+The points below are known gaps of the runs. No check fails on them.
+
+* The runs ``apb_reset_release``, ``both_resets_release`` and
+  ``end_threshold_zero`` belong to the second bench instance. The
+  ``coverage`` and ``mutants`` checks play them in ``make ci`` and ``make
+  signoff``, but the ``bench`` and ``gatesim`` checks and the release check
+  (``signoff run --release``) do not, so no netlist is simulated with a
+  transfer at reset release or a write of ``END_THRESHOLD`` = 0. They catch
+  no mutant that the first twelve runs miss.
+* After both resets a ``COMMIT.GO`` at release is seen only as
+  ``COMMIT.BUSY`` reading 1 and then 0, because a commit of the reset
+  configuration leaves the core as it was. Its effect on the core is
+  tested after an APB reset alone.
+* ``SNAP_STATUS`` reads in the release runs compare ``ENABLED`` alone,
+  since the queue count depends on the timing of retirement.
+* ``END_THRESHOLD`` is refused only with the written word 0. A word whose
+  bits 16..0 are 0 and whose upper bits are set (0x0002_0000) is not
+  written by any run.
+* A setup phase in the third cycle after the release (S = 2) is tested
+  after both resets only, and no run cuts a transfer at release with a
+  second APB reset.
+* The model starts the first ordinary APB transfer after an APB reset one
+  ``apb_pclk`` cycle earlier than the testbench does (40 ns after the
+  release against 60 ns). The model's commit timing absorbs the cycle in
+  every case. Changing it would regenerate the twelve cases of the first
+  instance, which stay as they are.
