@@ -359,7 +359,9 @@ cases below into this table. Each names the check or run that covers it.
        through every later route; the kit's rule deck marks a notch
        (runs F10 and F11: Metal2, rule M2.b, 0.205 um).
      - serious
-     - The nets that the sign-off DRC marks are routed again after the
-       first detailed route (specification, section 7.7).
+     - The sign-off DRC judges every layout. A net that it marks is
+       routed again after the first detailed route by the step kept
+       outside the flow (specification, section 7.7), which run F13
+       used and run F14 did not need.
      - sign-off ``drc`` of the release run; run J1 (``drc`` on F11's
        layout with the net routed again)

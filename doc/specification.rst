@@ -853,20 +853,16 @@ extracted and timed as each round times its source. Of the three results,
 the one that meets sign-off's own limits and the hold goal with the most
 setup slack at the slow corner, streamed to GDS, is the signed-off layout.
 
-7.7 Nets routed again
----------------------
+7.7 Router jogs
+---------------
 
 The detailed router can leave a wire a few nanometres off its track beside
 the net's own via and report no violation, where the kit's rule deck marks
-a notch. Nets named in the flow's list of nets to route again lose their
-wires after the detailed-route stage's first route and antenna repair, and
-are routed again by the incremental global and detailed router with every
-other wire kept; the stage then checks antennas and that every net is
-routed, as before. A listed net that the block does not hold stops the
-stage. The list holds one net, from the sign-off DRC of runs F10 and F11
-(Metal2 notch, rule M2.b, 0.205 um, in ``u_sample_path.channel_out[374]``
-at (2148.48, 329.53) um). The sign-off DRC judges the result; the list is
-not a check of its own.
+a notch (Metal2, rule M2.b, in runs F10 and F11). The sign-off DRC judges
+every layout, and the current layout has no such notch, so the flow routes
+no net again. A step that routes named nets again after the detailed-route
+stage's first route, with every other wire kept, is kept outside the flow
+for a layout that needs it.
 
 8 Power
 =======

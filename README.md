@@ -14,24 +14,23 @@ SRAMs) and pairs each S2 with the single S1 that precedes it by the
 programmed drift window. Pair records leave on a 64-bit valid/ready port.
 Configuration and status are on APB at 50 MHz.
 
-Run F13, one `make signoff` of commit `af9342e` (release 1.3) from an
+Run F14, one `make signoff` of commit `68cf5f0` (release 1.4) from an
 empty build folder, ends **SIGNOFF PASS**: every check of the `signoff`
-command passes, setup at the slow corner by +0.132 ns and hold at the fast
-corner by +0.053 ns, and `signoff run --release` on its build passes as
-well. Release 1.3 builds the `core_clk` tree from a designed trunk
-(specification, section 7.5), maps the front ends apart in synthesis,
-which brings the starting utilization to 51.97%, and routes again a net
-whose wire the router had left a few nanometres off its track (section
-7.7). The specification is still not met in full. The project's own power
-check fails (0.280 idle and 0.453 partial load, against 0.20 and 0.40),
-the register clock spread before the ECO stage reads 0.563 ns against
-0.50 ns, and setup at the slow corner misses the +0.25 ns goal of the ECO
-stage. Each open item stands in `signoff/pending` with its figure and
-cause.
+command passes, setup at the slow corner by +0.421 ns and hold at the fast
+corner by +0.050 ns, and `signoff run --release` on its build passes as
+well. In release 1.4 an APB transfer that starts in the release cycles of
+the APB reset waits in its access phase and takes effect, and a write of
+END_THRESHOLD = 0 completes with `apb_pslverr` (specification, section
+5.2; interface document, sections 1.2 and 2). The specification is
+still not met in full. The project's own power check fails (0.280 idle and
+0.452 partial load, against 0.20 and 0.40), the register clock spread
+before the ECO stage reads 0.604 ns against 0.50 ns, and the starting
+utilization is 52.15% against 52%. Each open item stands in
+`signoff/pending` with its figure and cause.
 
-![Layout of run F13](runs/layout.png)
+![Layout of run F14](runs/layout.png)
 
-The picture is run F13's GDS: delay SRAMs in rows A and B, queue SRAMs in
+The picture is run F14's GDS: delay SRAMs in rows A and B, queue SRAMs in
 row C, the front ends in band 2 above the south pins.
 
 ## Building and testing
@@ -74,52 +73,53 @@ section 1).
 ## Targets and results
 
 The table holds the specification's targets against the figures of run
-F13 (release 1.3), timed and checked by the `signoff` command on its
+F14 (release 1.4), timed and checked by the `signoff` command on its
 extracted layout and recorded in `runs/signoff.csv` (runs folder, record
-of runs J1, J2, F12 and F13).
+of run F14).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner with OCV, `core_clk` 7.518 ns | slack >= 0; ECO goal +0.25 ns | +0.132 ns (typical +1.985, fast +2.821; shift +2.209 ns) | F13 |
-| Hold, every corner | slack >= 0; +0.035 ns at fast | +0.105 ns slow, +0.094 ns typical, +0.053 ns fast | F13 |
-| `apb_pclk` 20 ns, both modes | slack >= 0 | met | F13 |
-| Uncertainty, port budgets, drivers and loads | 0.225/0.6/0.05 ns; 2.7, 3.0, 11 ns; `sg13g2_buf_4`, 10 fF | in the SDC, sdc check passes; port skew 0.341 ns at most 0.5 | F13, CI |
-| Starting utilization and outline | 52%, 2:1 | 51.97% at the frozen outline (52.78% in releases 1.1 and 1.2) | F13 |
-| Die area, goal of the frozen outline | <= 2,817,600 um2 | 2,817,560 um2 | F13 |
-| Signal routing | Metal1 to Metal5 | Metal2 to Metal5, routing check passes | F13 |
-| Supply grid | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 pins, Metal5 over the SRAMs only, no TopMetal2 | F13 |
-| Static IR drop per rail | 3% | 0.045% VDD, 0.041% VSS | F13 |
-| Idle power / full load | <= 20% | 28.0% (17.88 of 63.88 mW) | F13, routed netlist, steady spans |
-| Partial load / full load | <= 40% | 45.3% (28.96 of 63.88 mW) | F13, routed netlist, steady spans |
+| Setup, slow corner with OCV, `core_clk` 7.518 ns | slack >= 0; ECO goal +0.25 ns | +0.421 ns (typical +2.018, fast +2.852; shift +1.926 ns) | F14 |
+| Hold, every corner | slack >= 0; +0.035 ns at fast | +0.129 ns slow, +0.083 ns typical, +0.050 ns fast | F14 |
+| `apb_pclk` 20 ns, both modes | slack >= 0 | met | F14 |
+| Uncertainty, port budgets, drivers and loads | 0.225/0.6/0.05 ns; 2.7, 3.0, 11 ns; `sg13g2_buf_4`, 10 fF | in the SDC, sdc check passes; port skew 0.330 ns at most 0.5 | F14, CI |
+| Starting utilization and outline | 52%, 2:1 | 52.15% at the frozen outline, open (51.97% in release 1.3) | F14 |
+| Die area, goal of the frozen outline | <= 2,817,600 um2 | 2,817,558 um2 | F14 |
+| Signal routing | Metal1 to Metal5 | Metal2 to Metal5, routing check passes | F14 |
+| Supply grid | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 pins, Metal5 over the SRAMs only, no TopMetal2 | F14 |
+| Static IR drop per rail | 3% | 0.037% VDD, 0.048% VSS | F14 |
+| Idle power / full load | <= 20% | 28.0% (17.88 of 63.79 mW) | F14, routed netlist, steady spans |
+| Partial load / full load | <= 40% | 45.2% (28.84 of 63.79 mW) | F14, routed netlist, steady spans |
 | Samples per cycle | 32 | 32 | bench, sustained run |
 | Cycles per candidate | <= 8 | 8 | bench, sustained run |
 | Port to total-sum compare | <= 8 cycles | 7 | specification, bench |
 | Baseline update | 1 cycle | 1 | specification, bench |
-| Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs on RTL; gatesim 24 of 24 on synthesized and final netlists | F13 |
-| Clock-pin slew at typical | <= 150 ps | 61.0 ps at sign-off; 81.9 ps typical and 119.2 ps slow before the ECO stage | F13 |
-| SRAM clock lead at slow | 0.5 to 0.8 ns | 0.60 to 0.67 ns | F13, clock report |
-| Register clock spread before the ECO stage, slow | <= 0.50 ns | 0.563 ns, open (sample-bus registers 0.25 ns ahead) | F13, clock report |
-| Latest register clock before the ECO stage, slow | <= 2.5 ns | 2.150 ns | F13, clock report |
-| Hold buffers in the final block | <= 339 | 73 | F13, clock report |
-| Slew, capacitance, fanout | library limits | none over | F13 |
-| DRC, LVS | clean | LVS clean; DRC 0 markers in the main rule sets (extra sets left out, see below) | F13 |
-| Placed cells (estimate) | about 32,000 | 65,159 without fill | F13 |
+| Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs of the bench on RTL, gatesim 24 of 24 on synthesized and final netlists; 3 more runs on RTL alone (verification plan, section 7) | F14 |
+| Clock-pin slew at typical | <= 150 ps | 50.2 ps at sign-off; 83.2 ps typical and 120.1 ps slow before the ECO stage | F14 |
+| SRAM clock lead at slow | 0.5 to 0.8 ns | 0.62 to 0.77 ns | F14, clock report |
+| Register clock spread before the ECO stage, slow | <= 0.50 ns | 0.604 ns, open (sample-bus registers 0.25 ns ahead) | F14, clock report |
+| Latest register clock before the ECO stage, slow | <= 2.5 ns | 2.188 ns | F14, clock report |
+| Hold buffers in the final block | <= 339 | 49 | F14, clock report |
+| Slew, capacitance, fanout | library limits | none over | F14 |
+| DRC, LVS | clean | LVS clean; DRC 0 markers in the main rule sets (extra sets left out, see below) | F14 |
+| Placed cells (estimate) | about 32,000 | 65,876 without fill | F14 |
 
 ## Status
 
 The RTL was frozen at commit `dd3cf80` with the outline. After the freeze
-it changed once, with its reasons in the power records: registers that
-hold still at idle take no clock, the gates stand in two levels and the
-pairing engine is clocked only with work (specification, section 5.6;
-design review, section 3; runs G1, G2 and Q1). The outline stayed as
-frozen.
+it changed twice. Registers that hold still at idle take no clock, the
+gates stand in two levels and the pairing engine is clocked only with
+work, with their reasons in the power records (specification, section
+5.6; design review, section 3; runs G1, G2 and Q1). The APB bank decodes a
+transfer that waits in its access phase and refuses END_THRESHOLD = 0
+(release 1.4). The outline stayed as frozen.
 
-`make signoff` runs the flow from a clean build to GDS (58 minutes on 8
-threads in run F13), the ECO stage on the routed block in three rounds
-(66 minutes), the project's own checks and the `signoff` command
-(27 minutes, with `--record`). `make handoff` then writes the hand-off
-views from its result in about 6 minutes. Runs F4, F5 and F13 each ran
-both, once, without a stop.
+`make signoff` runs the flow from a clean build to GDS (75 minutes on 8
+threads in run F14, which shared the machine with other runs), the ECO
+stage on the routed block in three rounds (84 minutes), the project's own
+checks and the `signoff` command (27 minutes, with `--record`). `make
+handoff` then writes the hand-off views from its result. Runs F4, F5, F13
+and F14 each ran both, once, without a stop.
 
 Closed:
 
@@ -127,7 +127,11 @@ Closed:
   the reference model, including the idle, partial and sustained workloads,
   each reset alone and together in every handshake phase, long
   back-pressure, the timestamp wrap and a directed case for each review
-  finding. Coverage is 99.5% of lines and 98.9% of branches. Mutants: 26 of
+  finding. Three more runs on a second instance of the bench cover a
+  transfer in each of the first three cycles after an APB reset and after
+  both resets, and a write of END_THRESHOLD = 0; each of the three fails on
+  the APB bank of release 1.3 (runs, record of run F14). Coverage is 99.5%
+  of lines and 98.9% of branches. Mutants: 26 of
   30 caught over all modules and 17 of 20 in control logic. The seven
   survivors cannot be caught at the ports (verification plan, section 5).
   Mutant 9 is proved equivalent by a k-induction miter of the delay line
@@ -137,39 +141,40 @@ Closed:
 - Throughput and latency. 32 samples per cycle and 8 cycles per candidate in
   the sustained run. The compare sits 7 register stages behind the sample
   port, and the baseline loop is one cycle.
-- Setup. +0.132 ns at the slow corner in F13 (+0.100 ns in F4). The ECO
-  stage runs in rounds, each later one on the block that the one before
-  routed, as the `signoff` command extracts it, cuts the delay chains that
-  timing repair strings on side paths back to their last buffer, and
-  signs off the best of its rounds (specification, section 7.6; runs,
-  records of runs V1 and V2, F3 and F4, F9 to F11, and J1, J2, F12 and F13).
+- Setup. +0.421 ns at the slow corner in F14, past the ECO stage's goal of
+  +0.25 ns (+0.132 ns in F13). The ECO stage runs in rounds, each later one
+  on the block that the one before routed, as the `signoff` command
+  extracts it, cuts the delay chains that timing repair strings on side
+  paths back to their last buffer, and signs off the best of its rounds
+  (specification, section 7.6; runs, records of runs V1 and V2, F3 and F4,
+  F9 to F11, and F14).
 - Clock tree. The `core_clk` tree runs from a designed trunk on Metal4 and
   Metal5 with a non-default rule to a tap in each of 14 tiles, with clock
   gates cloned per tile and the gate levels balanced at each tap
   (specification, section 7.5). Before the ECO stage the latest register
-  is clocked at 2.150 ns at slow (F4 3.815 ns), no tree pin is over
-  119.2 ps at slow or 81.9 ps at typical, and the final block holds 73 hold
+  is clocked at 2.188 ns at slow (F4 3.815 ns), no tree pin is over
+  120.1 ps at slow or 83.2 ps at typical, and the final block holds 49 hold
   buffers (F4 1,019). The closure step of `make signoff` judges these
   figures and the margins against their targets (`make check-closure`,
   shown failing on every item by `make closure-fault`).
-- ECO stage. It routes only the nets that its edits change (1,865 of
-  about 65,700 in F13's first round, 882 in its second) and keeps every
-  other wire (runs, record of run E1).
-- Router faults. A wire that the detailed router leaves a few nanometres
-  off its track, unreported, is routed again after the first route from a
-  list of nets (specification, section 7.7; the Metal2 notch of runs F10
-  and F11, gone in F13).
+- ECO stage. It routes only the nets that its edits change (1,940 of
+  about 66,400 in F14's first round, 751 in its second and 683 in its
+  third) and keeps every other wire (runs, record of run E1).
+- Router faults. The sign-off DRC of F14 marks nothing, so the flow routes
+  no net again (specification, section 7.7). The step that routed the net
+  of the Metal2 notch of runs F10 and F11 again, `flow/archive/route_post.tcl`
+  with its list `flow/archive/route_again.txt`, is kept outside the build
+  and CI, and runs at commit `af9342e` (release 1.3).
 - Constraints. `make exception-census` counts the endpoints under each
   exception; each bound covers the reset or crossing that its comment names
   (runs, exception census record).
-- Hold, electrical, layout. Hold at every corner (+0.053 ns at fast), slew,
+- Hold, electrical, layout. Hold at every corner (+0.050 ns at fast), slew,
   capacitance and fanout, port skew, DRC (main rule sets), LVS, antenna,
   routing, grid, static IR drop, equivalence and gate-level simulation of
-  both netlists pass on F13.
-- Own checks on F13: scan flush of all 8 chains, four-state reset check of
-  the RTL and of the final netlist, floorplan and scan check (38 of 38).
-- Starting utilization: 51.97% of the frozen core against 52%, with the
-  front ends mapped apart in synthesis (runs, record of runs A0 to A6).
+  both netlists pass on F14.
+- Own checks on F14: scan flush of all 8 chains, four-state reset check of
+  the RTL and of the final netlist, floorplan and scan check (37 of 38, the
+  starting utilization open, below).
 - Hand-off views: `make handoff` builds them and their check passes
   (integration notes, section 1). The abstract opens a Metal2 channel
   from the edge to each signal pin and cuts each supply strap out of the
@@ -180,37 +185,38 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Power ratios: 0.280 idle and 0.453 partial load on F13's routed netlist
+- Power ratios: 0.280 idle and 0.452 partial load on F14's routed netlist
   (limits 0.20 and 0.40), after three attempts at the causes that the power
   census found. The lower bits of the input registers and baselines, which
   the specification keeps running, their logic and the tree above the
   gates draw most of the 17.9 mW at idle (power report).
-- Register clock spread before the ECO stage: 0.563 ns against 0.50 ns,
-  because the 487 registers that capture the sample bus are clocked
-  0.25 ns ahead for the bus's input hold. Without that lead the spread was
+- Register clock spread before the ECO stage: 0.604 ns against 0.50 ns,
+  because the registers that capture the sample bus are clocked 0.25 ns
+  ahead for the bus's input hold. Without that lead the spread was
   0.457 ns (run F6), and the base block needed 382 hold buffers.
-- Setup goal of the ECO stage: +0.132 ns against +0.25 ns. The worst path
-  runs inside the pairing engine through about 6.5 ns of logic with
-  0.32 ns of skew between two gate clones against it. F13's second ECO
-  round lost 0.325 ns between its estimate and its routed result, and its
-  third round's resizer stopped (RSZ-0074) on a net of that path.
+- Starting utilization: 52.15% of the frozen core against 52% (51.97% in
+  release 1.3). The front ends are mapped apart in synthesis (runs, record
+  of runs A0 to A6), and after the APB bank's change ABC maps 31 of the 32
+  channels 134 um2 larger each, with their RTL unchanged, because their
+  mapping follows the order and names that the synthesis of the whole
+  design gives its input (record of run F14).
 
-Weaknesses of release 1.3, listed though no check fails on them:
+Weaknesses of release 1.4, listed though no check fails on them:
 
-- Each ECO round loses 0.2 to 0.4 ns of setup between the estimate of its
-  edits and the sign-off extraction of their routes. A later round can
-  lose more than it gains, and the best round is then signed off (F13:
-  +0.215 ns after round 1, whose fast hold of +0.033 ns missed the goal,
-  and +0.132 ns after round 2).
-- OpenROAD's resizer stops on net `_012576_` in the third round of F11
-  and F13 (RSZ-0074, a global route it cannot rebuild). The round then
-  passes its source on without edits.
-- The `apb_pclk` reference pin that the sign-off command's helper chooses
-  for the port budgets lies 53 ps before the mean register arrival at
-  slow in F13 (within 3 ps in release 1.2).
-- Two trunk buffers (`clock_trunk_7`, `clock_trunk_10`) drive 9 loads
-  against the flow's fanout limit of 8; the `signoff` electrical check
-  passes.
+- An ECO round's electrical repair can split a high-fanout control tree
+  with a weak buffer that its own estimate does not punish. In F14 the
+  first round put a `sg13g2_buf_1` (0.90 ns) into the tree that holds the
+  clock gates open in reset and ended 0.60 ns below its estimate; the
+  second round upsized it, and the third round's result was signed off
+  (record of run F14).
+- The ECO stage times its rounds with the flow's constraints, which time
+  the `scan_en` and `test_mode` trees into the APB domain within one core
+  period. The sign-off modes hold both pins constant and time no path from
+  them, so the rounds' setup figures can be set by paths that sign-off
+  does not judge (F14: +0.101 ns after round 2 on the `scan_en` tree).
+- The three runs of the second bench instance are not simulated on the
+  netlists, and the release check does not play them (verification plan,
+  section 7).
 
 Decisions that depart from the plan:
 
