@@ -65,6 +65,7 @@ J1     F11 ECO     reroute     n/a        n/a       n/a       n/a       0      n
 F12    945c26d     route       n/a        n/a       n/a       n/a       n/a    n/a         Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
 J2     F11 base    reroute     n/a        n/a       n/a       n/a       0      n/a         Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
 F13    af9342e     GDS, ECO    +0.132     0         +0.053    0         0      1,003,891   Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
+F14    68cf5f0     GDS, ECO    +0.421     0         +0.050    0         0      1,007,926   Run F14: release 1.4
 =====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
 
 Four further records decide no run of their own: the choice of the region
@@ -141,5 +142,11 @@ detailed-route stage on a fault of the new step. F13 is ``make signoff``
 of commit ``af9342e`` (release 1.3) from an empty build folder, followed by
 ``make handoff``, ``make handoff-fault``, ``make handoff-route``, ``make
 handoff-route-fault`` and ``signoff run --release``, each run once without
-a stop. Its sign-off figures are in ``signoff.csv``, written by ``signoff
-run --record``, and ``layout.png`` is its GDS.
+a stop.
+
+F14 is ``make signoff`` of commit ``68cf5f0`` (release 1.4) from an empty
+build folder, followed by ``make handoff``, ``make handoff-fault``, ``make
+handoff-route``, ``make handoff-route-fault`` and ``signoff run
+--release``, each run once without a stop. Its sign-off figures are in
+``signoff.csv``, written by ``signoff run --record``, and ``layout.png`` is
+its GDS (record of run F14).

@@ -55,10 +55,10 @@ repository. The project writes no copy, wrapper or test of its checks.
 | Command | What it does | Time (run) |
 |---|---|---|
 | `make ci` | the test command of CI (`.ci/run`): model, bench, four-state check, proof of mutant 9, flow through placement with its gate, `signoff --early`, floorplan and scan check | about 11 min |
-| `make signoff` | clean flow to GDS, the ECO stage, the project's own checks and `signoff run --record` | 151 min (F13) |
-| `make handoff` | hand-off views in `build/handoff`, then their check | 6.0 min (F13) |
-| `make handoff-fault` | damaged copies of the views, each of which the check must fail | 87 s (F13) |
-| `make handoff-route`, `make handoff-route-fault` | trial chip route of the abstract, and the bad inputs that must fail it | 14 s and 29 s (F13) |
+| `make signoff` | clean flow to GDS, the ECO stage, the project's own checks and `signoff run --record` | 185 min (F14, on a shared machine) |
+| `make handoff` | hand-off views in `build/handoff`, then their check | 5.4 min (F14) |
+| `make handoff-fault` | damaged copies of the views, each of which the check must fail | 78 s (F14) |
+| `make handoff-route`, `make handoff-route-fault` | trial chip route of the abstract, and the bad inputs that must fail it | 9 s and 22 s (F14) |
 | `make prove-mutant-9` | the equivalence proof of mutant 9 (verification plan, section 5.2) | 15 s |
 | `make clock-report` | clock arrival by band and gate level, tree and hold buffers, SRAM lead and clock-pin slew of a database (`CLOCK_REPORT_ODB`) | about 1 min (B1) |
 | `make power-census` | power by unit, register group and clock-tree part of a routed netlist (`POWER_NETLIST`, `POWER_SPEF`), from the activity of `make power-ratio` on it | about 40 s (F11) |
@@ -242,6 +242,75 @@ check, as the `signoff` command treats its own open items.
 Not checked here: the chip-level feed-point pitch (assumed in the
 integration notes). The `signoff` command judges its own checks; this
 project writes no copy of them.
+
+## Release 1.4
+
+Release 1.4 is commit `68cf5f0`, built by run F14 (`make signoff`, then
+`make handoff`, `make handoff-fault`, `make handoff-route` and `make
+handoff-route-fault`, from a fresh clone with an empty build folder, once
+and without a stop). The `signoff` command gives it SIGNOFF PASS, 28 checks
+passed, and `signoff run --release` on F14's build (its own output folder)
+gives SIGNOFF PASS, 29 checks passed, its record check comparing 19
+figures with `runs/signoff.csv`, which F14 wrote with `signoff run
+--record`. The hand-off check passed 44 of 44 items, the damaged
+copies failed it as required, and the trial chip route passed its 9 checks
+(integration notes). The commits after `68cf5f0` change documents, run
+records, `signoff/pending`, `runs/signoff.csv`, the layout picture, and the
+testbench, its model and cases, which add three runs on a second bench
+instance.
+
+Release 1.4 changes the function at the APB port. A transfer whose setup
+phase falls in the release cycles of the APB reset synchronizer waits in
+its access phase until `apb_pready` rises and then takes effect, and a
+write of END_THRESHOLD = 0 completes with `apb_pslverr` and leaves the
+register unchanged (specification, sections 5.2 and 5.6; interface
+document, sections 1.2, 2 and 3). In release 1.3 the first completed
+without effect, and the second left the pulse finder waiting for good
+after its first LONG pulse. The flow no longer routes a net again after the
+detailed route, because F14's layout has no notch for the rule deck to
+mark (specification, section 7.7). The step and its list, which release
+1.3 needed, stay in `flow/archive` and run at commit `af9342e`.
+
+The table compares F14 with F13 (release 1.3). Tree figures are the clock
+report of the routed block before the ECO stage, slack and port skew the
+`signoff` command's, and power the power-ratio script's on the final
+routed netlist at the typical corner (runs, record of run F14).
+
+| Figure | F13 | F14 | Target |
+|---|---|---|---|
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, slow corner, `func` | +0.132 ns | +0.421 ns | >= 0 (sign-off), +0.25 ns (goal) |
+| Hold, fast corner | +0.053 ns | +0.050 ns | >= +0.035 ns |
+| Register clock spread, slow | 0.563 ns | 0.604 ns | <= 0.50 ns |
+| Latest register clock, slow | 2.150 ns | 2.188 ns | <= 2.5 ns |
+| Clock-tree pin slew, slow / typical | 119.2 / 81.9 ps | 120.1 / 83.2 ps | 150 / 135 ps |
+| Hold buffers, final block | 73 | 49 | <= 339 |
+| Port skew from the mean arrival | 0.341 ns | 0.330 ns | <= 0.5 ns |
+| Standard cells, idle / partial / full | 17.88 / 28.96 / 63.88 mW | 17.88 / 28.84 / 63.79 mW | |
+| Power ratios, idle / partial | 0.280 / 0.453 | 0.280 / 0.452 | 0.20 / 0.40 |
+| Starting utilization | 51.97% | 52.15% | 52% |
+
+The new synthesis moved the front ends' mapping (3,940 um2 more with their
+RTL unchanged), so the starting utilization now misses its target, and the
+whole layout is new. Its ECO stage met the setup goal of +0.25 ns at the
+slow corner in its third round, which F9 to F13 had missed.
+
+What stays open (`signoff/pending`):
+
+- The power ratios, 0.280 and 0.452 against 0.20 and 0.40, with the causes
+  of release 1.2 (power report).
+- The register clock spread, 0.604 ns against 0.50 ns, because the
+  registers that capture the sample bus are clocked 0.25 ns ahead by
+  design.
+- The starting utilization, 52.15% against 52%, from the front ends'
+  mapping.
+
+What was not run: the trial chip's layout was not run through the kit's
+DRC, and its pins have no driver cells. The counterexample search of
+mutant 9 (about 20 minutes) is not part of `make ci` or of F14. The kit's
+extra DRC rule sets are left out, as in every release. The three runs of
+the second bench instance are not simulated on the netlists, and the
+release check does not play them.
 
 ## Release 1.3
 
