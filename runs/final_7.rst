@@ -180,3 +180,11 @@ bad input fail.
 ended with SIGNOFF PASS, 29 checks passed, its record check 19 of 19
 against the ``runs/signoff.csv`` that F14 wrote (14 min 52 s). Commit
 ``68cf5f0`` is release 1.4.
+
+The configuration of commit ``604d528``, which adds the second bench
+instance, was checked on F14's build with ``signoff run --release`` from a
+fresh clone of that commit and its own output folder: SIGNOFF PASS, 29
+checks passed, record 19 of 19, gatesim 24 of 24 (the first instance's
+twelve runs on both netlists), 13 min 52 s. A CI run of commit ``9ac84cd``
+(``.ci/run`` from a fresh clone with an empty home folder) passed in
+11 min 16 s.

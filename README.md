@@ -257,7 +257,10 @@ copies failed it as required, and the trial chip route passed its 9 checks
 (integration notes). The commits after `68cf5f0` change documents, run
 records, `signoff/pending`, `runs/signoff.csv`, the layout picture, and the
 testbench, its model and cases, which add three runs on a second bench
-instance.
+instance. `signoff run --release` of commit `604d528`, the configuration
+with that second instance, on F14's build gives SIGNOFF PASS as well, 29
+checks passed and record 19 of 19 (gatesim 24 of 24, the first instance's
+runs).
 
 Release 1.4 changes the function at the APB port. A transfer whose setup
 phase falls in the release cycles of the APB reset synchronizer waits in
