@@ -22,26 +22,26 @@ interfaces document, section 1.
 1.1 Files
 ---------
 
-The views of release 1.3 come from run F13's database. Those of release
-1.2 came from run F5's, which is equal bit for bit to run F4's of release
-1.1, and those of release 1.0 from run F1's. The sizes, times and
-timing-model figures in this section are those of run F13. There ``make
-handoff`` took 5 min 58 s: 34 to 42 s for each timing model, 70 to 81 s for
-each SDC, 9 s for the LEF and netlists and 13 s for the check. ``make -j3
-handoff`` took 1 min 25 s on run R7's database, when the target was
-written, and was timed again only on run F4's (section 1.6). Run F13 ran
-the target serially.
+The views of release 1.4 come from run F14's database. Those of release
+1.3 came from run F13's, those of release 1.2 from run F5's, which is
+equal bit for bit to run F4's of release 1.1, and those of release 1.0 from
+run F1's. The sizes, times and timing-model figures in this section are
+those of run F14. There ``make handoff`` took 5 min 22 s: 31 to 33 s for
+each timing model, 69 to 70 s for each SDC, 10 s for the LEF and netlists
+and 12 s for the check. ``make -j3 handoff`` took 1 min 25 s on run R7's
+database, when the target was written, and was timed again only on run
+F4's (section 1.6). Run F14 ran the target serially.
 
 ====================================  ======================================================  ==========
-File                                  Contents and origin                                     Size (F13)
+File                                  Contents and origin                                     Size (F14)
 ====================================  ======================================================  ==========
-``gds/firetail_trg.gds``              layout with fill cells, the final GDS of the ECO stage  93.1 MB
-``lef/firetail_trg.lef``              abstract with pin channels and antenna figures          131 kB
+``gds/firetail_trg.gds``              layout with fill cells, the final GDS of the ECO stage  93.5 MB
+``lef/firetail_trg.lef``              abstract with pin channels and antenna figures          130 kB
 ``lib/firetail_trg_func_CORNER.lib``  timing model of mode ``func``, one file a corner        365 kB
-``netlist/firetail_trg.v``            final netlist without supply ports                      9.7 MB
+``netlist/firetail_trg.v``            final netlist without supply ports                      9.8 MB
 ``netlist/firetail_trg.pg.v``         final netlist with ``VDD`` and ``VSS``                  11.7 MB
-``spef/firetail_trg_CORNER.spef``     parasitics, sign-off's extraction, one file a corner    71.7 MB
-``sdc/firetail_trg_MODE.sdc``         constraints of ``func`` and ``shift`` in plain SDC      280 kB
+``spef/firetail_trg_CORNER.spef``     parasitics, sign-off's extraction, one file a corner    72.2 MB
+``sdc/firetail_trg_MODE.sdc``         constraints of ``func`` and ``shift`` in plain SDC      287 kB
 ``reports/density.txt``               layer density against the kit's rules (section 7)       2 kB
 ====================================  ======================================================  ==========
 
@@ -51,7 +51,7 @@ CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, the
 corners of sign-off. The GDS holds the filler cells of the rows but no
 density fill shapes (datatype 22), so density fill over the block is left to
 the chip. The netlists leave out the fill cells, which have no signal pin,
-as sign-off's own export does. For run F13 both are equal byte for byte to
+as sign-off's own export does. For run F14 both are equal byte for byte to
 that export.
 
 1.2 Abstract
@@ -81,7 +81,8 @@ for the full depth of the channel. The writer reads the margin from the
 layer's spacing table, so the channel follows the kit.
 
 The choice of channels rests on what the layout holds near the two pin
-edges. The table below gives the figures of run F13's final database.
+edges. The table below gives the figures of run F14's final database.
+Wires and via pads both count as shapes.
 
 =========================================  ==============================  ==============================
 Figure                                     South edge                      North edge
@@ -93,23 +94,23 @@ Edge to nearest SRAM                       553.62 um (row C)               11.34
                                                                            pins' corridor of 712.91 to
                                                                            1660.69 um)
 Pin nets' wiring below the rows, from      Metal2 at the pin, Metal3       Metal2 at the pin, Metal3
-the edge                                   0.32 um, Metal4 and Metal5      0.32 um
-                                           1.06 um
+the edge                                   0.315 um, Metal4 0.275 um,      1.155 um, Metal4 1.115 um
+                                           Metal5 1.06 um
 Other nets' first shape, from the edge     10.71 um (supply stack)         10.71 um (supply stack)
-Nearest Metal2 of another net to a pin     0.275 um                        0.755 um
-Pins with another net's Metal3 within      79                              6
+Nearest Metal2 of another net to a pin     0.28 um                         0.76 um
+Pins with another net's Metal3 within      95                              5
 1.24 um of the edge, over the pin
 =========================================  ==============================  ==============================
 
 The band between each edge and the rows is the fan-out of the pin nets. The
-router spread them there on Metal2 to Metal5, with Metal3 jogs from 0.32 um
-off either edge, and the nearest shape of any other net is a supply via
-stack 10.71 um in. Obstructions that followed the shapes on Metal2 would
-open only slivers between these fan-out wires, which a chip route cannot
-use. A channel over
+router spread them there on Metal2 to Metal5, with Metal3 and Metal4 from
+0.275 um off the south edge and 1.115 um off the north edge, and the
+nearest shape of any other net is a supply via stack 10.71 um in.
+Obstructions that followed the shapes on Metal2 would open only slivers
+between these fan-out wires, which a chip route cannot use. A channel over
 each pin, in contrast, holds no other net, because the nearest Metal2 of
-another net is 0.275 um from a pin's side, outside the 0.24 um margin.
-Over the pins on Metal3 the neighbours' jogs do pass (85 pins), so the
+another net is 0.28 um from a pin's side, outside the 0.24 um margin.
+Over the pins on Metal3 the neighbours' jogs do pass (100 pins), so the
 pins are reached on Metal2 alone, and only Metal2 is cut.
 
 The block's TopMetal1 holds only the supply straps. Each strap is cut out
@@ -135,30 +136,30 @@ taking the largest figure of a cell pin as OpenROAD's antenna checker does.
 A figure of zero is left out. The abstract's writer stops if the table is
 missing, lacks a signal pin or holds a line that it cannot read.
 
-The table below gives the figures of run F13's database.
+The table below gives the figures of run F14's database.
 
 =============================  =====  ===============  ============================
 Pins                           Count  Figure (um2)     Cells on the net
 =============================  =====  ===============  ============================
-inputs, gate area              433    0.1807           ``sg13g2_buf_1``
-inputs, gate area              5      0.1092           ``sg13g2_dlygate4sd3_1``
-``scan_en``, ``scan_in[7:5]``  4      0.3146           ``sg13g2_buf_4``
+inputs, gate area              434    0.1807           ``sg13g2_buf_1``
+``scan_in[6:0]``               7      0.1092           ``sg13g2_dlygate4sd3_1``
+``scan_in[7]``                 1      0.3146           ``sg13g2_buf_4``
 ``core_clk``                   1      1.4508           ``sg13g2_buf_16``
 ``apb_pclk``                   1      1.4508           two ``sg13g2_buf_8``
 ``apb_paddr[1:0]``             2      none             no cell (the bits are unused)
-inputs with diodes, diffusion  30     2.0154 a diode   30 ``sg13g2_antennanp``
+inputs with diodes, diffusion  11     2.0154 a diode   11 ``sg13g2_antennanp``
 outputs, diffusion             100    0.7086           ``sg13g2_buf_1``
 ``scan_out[7:0]``              8      1.4136           ``sg13g2_buf_4``
 =============================  =====  ===============  ============================
 
-Each of the 30 inputs with diodes has one. No output net has a gate
-besides its driver, and none has a diode.
+Each of the 11 inputs with diodes has one and is also counted in the first
+row. No output net has a gate besides its driver, and none has a diode.
 
 The figures hold no metal and name no layer. The chip's check therefore
 does not count the block's own wire from a pin to its first cell, which was
 checked at the block's sign-off. It also takes a diode or driver as
-connected on every layer, although 333 of the 552 routed port nets of run
-F13 reach it through Metal3 or higher. Without diffusion, the kit allows
+connected on every layer, although 322 of the 552 routed port nets of run
+F14 reach it through Metal3 or higher. Without diffusion, the kit allows
 cumulative metal of 200 times the gate area, which is 21.8 um2 for a gate
 of 0.1092 um2 (about 110 um of Metal2 at its minimum width). The chip must
 run its own antenna check with the abstract on every net that reaches a
@@ -182,23 +183,23 @@ the port driver's delay to every arc. The supply ports are then written as
 A model holds the insertion delay of each clock port, setup and hold of each
 input against its clock, and the clock-to-output delay of each output as a
 table over the load. The table below gives some of these figures for run
-F13 (release 1.3). Release 1.3 has a new ``core_clk`` tree (specification,
-section 7.5), so the insertion and every other figure of the models differ
-from those of release 1.2.
+F14 (release 1.4). The whole layout of release 1.4 is new, so every figure
+of the models differs from those of release 1.3, whose ``core_clk``
+insertion at the slow corner was 1.22 to 2.13 ns.
 
 ============================================  ===========  ===========  ===========
 Figure (ns)                                   slow         typical      fast
 ============================================  ===========  ===========  ===========
-``core_clk`` insertion, earliest to latest    1.22-2.13    0.78-1.35    0.55-0.92
-``apb_pclk`` insertion, earliest to latest    0.74-1.24    0.47-0.79    0.32-0.54
-``rec_valid`` clock-to-output at 1 fF, rise   2.45         1.54         1.04
+``core_clk`` insertion, earliest to latest    1.14-2.18    0.73-1.38    0.50-0.95
+``apb_pclk`` insertion, earliest to latest    0.77-1.20    0.49-0.76    0.33-0.52
+``rec_valid`` clock-to-output at 1 fF, rise   2.55         1.60         1.08
 ============================================  ===========  ===========  ===========
 
 The earliest ``core_clk`` arrival is at an SRAM clock pin, since the SRAMs
 are clocked ahead of the registers (specification, section 7.5), and the
-latest at a baseline register of channel 0's front end. The figures are
+latest at a region integral register of the pulse finder. The figures are
 without derate. The port budgets count from the mean arrival at the
-registers, which is 1.953 ns at the slow corner in sign-off's timing, with
+registers, which is 1.937 ns at the slow corner in sign-off's timing, with
 the 5% derates and the ``sg13g2_buf_4`` driver at the port. Of that, the
 driver gives 0.054 ns, which is why it is kept out of the models.
 
@@ -230,25 +231,24 @@ SDC on the layout with all three corners loaded and writes it back with
 OpenSTA's ``write_sdc``. The result holds plain SDC commands only. Each port
 budget names the clock pin of one register (``-reference_pin``) in place of
 the mean clock arrival, and ``at_mean_arrival`` chooses that register with
-the three corners loaded. The registers for run F13 are listed below.
+the three corners loaded. The registers for run F14 are listed below.
 
-============  ===========================================================================  =================================
-Clock         Reference pin                                                                Offset from mean (ps)
-============  ===========================================================================  =================================
-``core_clk``  ``u_sample_path.u_total_marks.g_transport[3].second[6]$_DFF_PN0_/CLK``       +0.2 slow, +0.3 typ, +0.5 fast
-``apb_pclk``  ``u_apb_bank.u_snapshot.check_count[1]$_DFFE_PN0P_/CLK``                     -53.3 slow, -35.9 typ, -15.8 fast
-============  ===========================================================================  =================================
+============  ================================================================================  =================================
+Clock         Reference pin                                                                     Offset from mean (ps)
+============  ================================================================================  =================================
+``core_clk``  ``u_sample_path.u_front_end.g_channel[1].u_channel.hold_count[0]$_DFF_PN0_/CLK``  -0.4 slow, +0.6 typ, +0.8 fast
+``apb_pclk``  ``u_apb_bank.control_enable$_DFFE_PN0P_/CLK``                                     -10.5 slow, -9.8 typ, +1.1 fast
+============  ================================================================================  =================================
 
-The ``core_clk`` pin lies within 0.5 ps of the mean register arrival at
-every corner. The ``apb_pclk`` pin lies 53.3 ps before the mean at the slow
-corner, 35.9 ps before it at typical and 15.8 ps before it at fast, whereas
-both pins of run F5 lay within 3 ps of the mean.
+The ``core_clk`` pin lies within 0.8 ps of the mean register arrival at
+every corner. The ``apb_pclk`` pin lies 10.5 ps before the mean at the slow
+corner, 9.8 ps before it at typical and 1.1 ps after it at fast.
 
 Sign-off chooses a register for each corner alone, so its own constraints
 name other registers near the mean. Read in OpenSTA with the hand-off
-netlist and the slow SPEF, the ``func`` SDC of run F13 gives the worst
-setup and hold slack that sign-off reported for that corner (+0.1324 and
-+0.1048 ns). The SDC names pins inside the block, so it serves timing from
+netlist and the slow SPEF, the ``func`` SDC of run F14 gives the worst
+setup and hold slack that sign-off reported for that corner (+0.4206 and
++0.1292 ns). The SDC names pins inside the block, so it serves timing from
 the netlist and SPEF, alone or flat in the chip with the instance path
 added. A chip that uses the Liberty models does not read it.
 
@@ -348,12 +348,12 @@ release 1.1 abstract             ``lef_pin_channels``, ``lef_supply_access``
 antenna                          the five ``antenna_`` items
 ===============================  ==================================================================
 
-In run F13, the release run of release 1.3, ``make handoff`` took 5 min
-58 s and its check passed 44 of 44 items, and ``make handoff-fault`` took
-87 s and passed. On run F4's database ``make -j3 handoff`` took 1 min 42 s.
-The abstract takes 3.5 s to write and is 131 kB. In run F5 the abstract of
+In run F14, the release run of release 1.4, ``make handoff`` took 5 min
+22 s and its check passed 44 of 44 items, and ``make handoff-fault`` took
+78 s and passed. On run F4's database ``make -j3 handoff`` took 1 min 42 s.
+The abstract takes 3.0 s to write and is 130 kB. In run F5 the abstract of
 release 1.1 written again was equal byte for byte to the released one. Run
-F13 did not compare the two. Written again from run F13's database, it
+F14 did not compare the two. Written again from run F14's database, it
 fails the two access items below and the five antenna items, since it
 carries no figures, and every other ``lef_`` item passes.
 
@@ -413,7 +413,7 @@ insertion delay that the block's Liberty view gives (section 1.4).
 
 The six SRAMs are clocked ahead of the registers around them, so that their
 read data has time to reach its registers. The plan's lead is 0.5 to 0.8 ns
-at the slow corner. Run F13 measured 0.601 to 0.672 ns (the clock report of
+at the slow corner. Run F14 measured 0.638 to 0.769 ns (the clock report of
 the final database). The lead is internal and needs nothing of the chip.
 
 Both resets are asynchronous, active low, and are synchronized inside the
@@ -472,13 +472,13 @@ what was signed off.
 
 The static drop limit of the specification is 3% of the supply per rail,
 and it is the block's share. The chip's own drop down to the TopMetal2
-straps adds to it. Run F13 measured the figures below at sign-off.
+straps adds to it. Run F14 measured the figures below at sign-off.
 
 =========  ===========  ===========
-Rail       Limit        Run F13
+Rail       Limit        Run F14
 =========  ===========  ===========
-VDD        3%           0.045%
-VSS        3%           0.041%
+VDD        3%           0.037%
+VSS        3%           0.048%
 =========  ===========  ===========
 
 Chip TopMetal2 straps wider than 5 um that run side by side for more than
@@ -522,20 +522,20 @@ x = 0, 400, 800, 1200 and 1573.84 um and south edges at y = 0 and
 386.92 um. The layers without a window rule are windowed the same way for
 information.
 
-The figures of run F13, measured on its final GDS (the GDS of release 1.3),
+The figures of run F14, measured on its final GDS (the GDS of release 1.4),
 are listed below in percent. Each window is named by its south-west corner
 in um.
 
 ==========  =======  ==========================  ==========================  ==========================
 Layer       Block    Lowest window               Highest window              Against the limits
 ==========  =======  ==========================  ==========================  ==========================
-Activ       31.97    31.31 at (1573.84, 386.92)  33.48 at (1200, 0)          block below, windows inside
-GatPoly     18.70    18.54 at (400, 386.92)      18.96 at (800, 386.92)      inside
-Metal1      27.08    27.11 at (1573.84, 0)       28.77 at (400, 386.92)      block below, windows inside
-Metal2      14.51    8.91 at (800, 386.92)       20.60 at (0, 386.92)        block and windows below
-Metal3      17.49    12.63 at (800, 386.92)      24.46 at (0, 386.92)        block and windows below
-Metal4      14.21    9.39 at (800, 386.92)       22.03 at (0, 386.92)        block and windows below
-Metal5      8.35     7.21 at (800, 0)            12.29 at (0, 386.92)        block and windows below
+Activ       31.99    31.45 at (1573.84, 386.92)  33.57 at (1200, 0)          block below, windows inside
+GatPoly     18.67    18.48 at (400, 386.92)      18.95 at (800, 386.92)      inside
+Metal1      27.13    27.03 at (800, 386.92)      28.91 at (1200, 0)          block below, windows inside
+Metal2      14.61    9.07 at (800, 386.92)       20.77 at (0, 386.92)        block and windows below
+Metal3      17.53    12.46 at (800, 386.92)      24.67 at (0, 386.92)        block and windows below
+Metal4      14.37    9.51 at (800, 386.92)       22.10 at (0, 386.92)        block and windows below
+Metal5      8.45     7.30 at (800, 0)            12.20 at (0, 386.92)        block and windows below
 TopMetal1   15.38    15.41 at (1573.84, 386.92)  16.17 at (400, 0)           block below
 TopMetal2   0        0                           0                           block below
 ==========  =======  ==========================  ==========================  ==========================
@@ -549,7 +549,7 @@ the western SRAMs.
 The script fails the target if the GDS cannot be read, if any layer but
 TopMetal2 has no shape, or if TopMetal2 has one. A density outside the
 limits does not fail it, because the block is handed off without fill. On
-run F13's GDS the measurement took 68 s on two threads.
+run F14's GDS the measurement took 63 s on two threads.
 
 8 Trial chip route
 ==================
@@ -573,9 +573,9 @@ supply via closer to a TopMetal1 obstruction than 1.64 um. ``make
 handoff-route-fault`` shows each of these failing. Release 1.1's abstract
 fails because its signal pins lie inside the Metal2 obstruction and its
 supply straps inside the TopMetal1 obstruction, although the detailed
-router reports no violation on it. The abstract of release 1.2 passed
-(records of runs C1 to C3 and of run F5), and that of release 1.3 passes in
-run F13, in which both targets took 43 s.
+router reports no violation on it. The abstracts of releases 1.2 and 1.3
+passed (records of runs C1 to C3, F5 and F13), and that of release 1.4
+passes in run F14, in which the two targets took 31 s together.
 
 The trial checks access and the supply connection only. Its chip has bare
 pins without driver cells or antenna diodes, its layout is not run through
