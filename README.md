@@ -292,6 +292,7 @@ routed netlist at the typical corner (runs, record of run F14).
 | Standard cells, idle / partial / full | 17.88 / 28.96 / 63.88 mW | 17.88 / 28.84 / 63.79 mW | |
 | Power ratios, idle / partial | 0.280 / 0.453 | 0.280 / 0.452 | 0.20 / 0.40 |
 | Starting utilization | 51.97% | 52.15% | 52% |
+| `core_clk` insertion at the port, slow (Liberty) | 1.22 to 2.13 ns | 1.14 to 2.18 ns | |
 
 The new synthesis moved the front ends' mapping (3,940 um2 more with their
 RTL unchanged), so the starting utilization now misses its target, and the
