@@ -28,10 +28,11 @@ module front_end_array #(
   // ================================================================
 
   // The shadows fan out across the whole array, so each group of four
-  // channels keeps its own copy of the shift select. The copies load in
-  // the cycle after the shadows. The threshold enters at the input
-  // register, so the whole front-end configuration applies from the same
-  // sample.
+  // channels keeps its own copy of the shift select. The copies, HOLD and
+  // MAX_WIDTH load in the cycle after the shadows. The threshold comes
+  // straight from its shadow at the input register, so CHANNEL_THRESHOLD
+  // applies from one sample before K, HOLD and MAX_WIDTH (specification,
+  // section 5.3).
   logic                   config_clk;
   logic [GROUPS-1:0][7:0] shift_select;
   logic [3:0]             hold;

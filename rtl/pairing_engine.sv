@@ -212,13 +212,21 @@ module pairing_engine (
 
   // While an S2 is under way the low sweep reads from low onwards, so
   // the head stops there until the sweep has passed it. Without an S2
-  // the window pointers are dragged along instead.
+  // the window pointers are dragged along instead. A decided pair's S1
+  // stays in the ring until its record has been read: the head stops at
+  // that entry while the pair waits, whatever the window does meanwhile,
+  // so the entry is neither retired nor written over. The head never
+  // passes it, because the S1 lies in the window of its S2 when the pair
+  // is decided and the head stops at the window's low end until then.
   logic head_in_sweep;
+  logic head_at_pair;
   logic window_reset;
 
   assign window_reset  = (cfg_drift_min != drift_min_used) || (cfg_drift_max != drift_max_used);
   assign head_in_sweep = cur_valid && (head == low);
-  assign retire        = (credit != 5'd0) && !cand_valid && !time_load && !window_reset && !head_in_sweep;
+  assign head_at_pair  = pend_valid && (head == pend_s1_entry);
+  assign retire        = (credit != 5'd0) && !cand_valid && !time_load && !window_reset && !head_in_sweep
+                         && !head_at_pair;
 
   // ================================================================
   // Read data
