@@ -16,6 +16,7 @@ CHANNELS_PER_REGION = CHANNELS // REGIONS
 TOP_REGIONS         = REGIONS // 2
 PIPELINE_DEPTH      = 7
 QUEUE_DEPTH         = 256
+RECORD_PLACES       = 2
 CLASSIFIER_INTERVAL = 8
 SAMPLE_MAX          = 4095
 BASELINE_MAX        = (1 << 20) - 1
@@ -346,7 +347,7 @@ class Timing:
     hold_latency: int = 1
     classifier_latency: int = 8
     scan_rate: float = 1.0
-    output_records: int = 1
+    output_records: int = 2
     early_scan_mark: bool = False
     retire_lag: int = 4
     retire_rate: int = 1
@@ -360,15 +361,17 @@ NOMINAL = Timing()
 # only if every record and every checked register bit agrees across them.
 # The specification leaves the engine's catch-up speed open, so two corners
 # decide at most one S2 per 12 or per 7 cycles from the start of a stall
-# until its backlog has cleared.
+# until its backlog has cleared. Under a stall the record output holds two
+# records and the engine one decided pair behind them. The fast corner takes
+# a third record into the output, which stands for that decided pair.
 TIMING_CORNERS = (
     NOMINAL,
     Timing(commit_offset=-10, close_latency=7, hold_latency=0, classifier_latency=4, scan_rate=2.0,
            output_records=3, early_scan_mark=True, retire_lag=0, retire_rate=2, pairs_at_push=True),
     Timing(commit_offset=8, close_latency=9, hold_latency=1, classifier_latency=12, scan_rate=0.5,
-           output_records=1, early_scan_mark=False, retire_lag=64, retire_rate=1),
+           output_records=2, early_scan_mark=False, retire_lag=64, retire_rate=1),
     Timing(commit_offset=8, close_latency=9, hold_latency=1, classifier_latency=12, scan_rate=0.5,
-           output_records=1, early_scan_mark=False, retire_lag=64, retire_rate=1, catch_up_interval=12),
+           output_records=2, early_scan_mark=False, retire_lag=64, retire_rate=1, catch_up_interval=12),
     Timing(catch_up_interval=7),
 )
 
@@ -814,7 +817,7 @@ class Core:
                 self.back_end(cycle)
                 self.pulse_open[cycle] = self.open is not None
                 self.candidate_busy[cycle] = bool(self.holding is not None or self.writes or self.in_transit)
-                self.scan_busy[cycle] = bool(self.unscanned or self.engine is not None)
+                self.scan_busy[cycle] = self.undecided_in_flight()
             if cycle in self.watch:
                 self.history[cycle] = self.status(cycle)
             if cycle in self.resets:
@@ -1027,14 +1030,25 @@ class Core:
             return self.timestamp(min(pending))
         return self.last_time
 
+    def waiting_pairs(self):
+        # S1s of decided pairs whose record has not yet entered the output's
+        # two places. Each stays queued, so the ring stops at it.
+        held = [record[3] for record in list(self.output)[RECORD_PLACES:]]
+        if self.engine is not None and self.engine["stage"] == "push":
+            held.append(self.engine["matches"][0])
+        return held
+
     def retire(self, cycle):
         epoch, reference = self.reference.get(cycle - self.timing.retire_lag, (None, 0))
         if epoch != self.epoch:
             return
+        held = self.waiting_pairs()
         for _ in range(self.timing.retire_rate):
             if not self.queue:
                 return
             head = self.queue[0]
+            if any(head is s1 for s1 in held):
+                return
             age = time_difference(reference, head.start)
             if age >= 1 << 31 or age <= self.shadow.drift_max:
                 return
@@ -1075,6 +1089,16 @@ class Core:
             self.mark_scanned(engine["target"])
             self.engine = None
             self.decided = cycle
+
+    def undecided_in_flight(self):
+        # A decided pair waiting for the output no longer reads the drift
+        # window, so it alone does not hold back a window change.
+        waiting = None
+        if self.engine is not None:
+            if self.engine["stage"] != "push":
+                return True
+            waiting = self.engine["target"]
+        return any(s2 is not waiting for s2 in self.unscanned)
 
     def held_back(self, cycle):
         interval = self.timing.catch_up_interval

@@ -206,6 +206,56 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(decision_cycles(7), [0, 7, 14, 21, 28])
 
 
+def waiting_pair():
+    # S1 at 800 and S2 at 950 decided as a pair, the output full, then a
+    # window of 20 to 90. The reference is the S2's start, so the S1 is
+    # 150 samples older than it and due by the new DRIFT_MAX.
+    rows = [[2000] * 32 for _ in range(8)]
+    core = model.Core(rows, model.ApbSide([]).run(), model.NOMINAL, set())
+    s1 = candidate((4000,) + (0,) * 7, prompt=4000, start=800)
+    s1.s1 = True
+    s2 = candidate((40000,) + (0,) * 7, prompt=8000, start=950, width=20)
+    core.queue.extend([s1, s2])
+    core.unscanned.append(s2)
+    core.engine = core.start_scan(s2)
+    core.engine["work"] = 0
+    core.ready = [False] * 8
+    core.output.extend([[(0, 0), 0, None, None]] * model.RECORD_PLACES)
+    core.engine_step(0, True)
+    core.shadow = Config(drift_min=20, drift_max=90)
+    for cycle in range(8):
+        core.reference[cycle] = (core.epoch, 950)
+    return core, s1
+
+
+class WaitingPairTest(unittest.TestCase):
+    def test_s1_of_a_waiting_pair_stays_queued(self):
+        core, s1 = waiting_pair()
+        self.assertEqual(core.engine["stage"], "push")
+        core.retire(4)
+        self.assertIs(core.queue[0], s1)
+
+    def test_s1_retires_once_the_record_is_in_the_output(self):
+        core, s1 = waiting_pair()
+        core.output.popleft()
+        core.engine_step(5, True)
+        core.retire(6)
+        self.assertEqual(s1.fate, "retired")
+
+    def test_window_change_next_to_a_waiting_pair(self):
+        core, _ = waiting_pair()
+        self.assertFalse(core.undecided_in_flight())
+        later = candidate((0,) * 8, prompt=0, start=1000)
+        core.queue.append(later)
+        core.unscanned.append(later)
+        self.assertTrue(core.undecided_in_flight())
+
+    def test_window_change_next_to_a_scan(self):
+        core, _ = waiting_pair()
+        core.engine["stage"] = "scan"
+        self.assertTrue(core.undecided_in_flight())
+
+
 # ----------------------------------------------------------------
 # APB side
 # ----------------------------------------------------------------
