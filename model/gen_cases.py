@@ -758,6 +758,57 @@ def time_wrap():
     return case
 
 
+def drift_window_pending_pair():
+    case = Case("drift_window_pending_pair", 9000, seed=1717, noise=0)
+    reset_all(case)
+    config = Config(enable=True, k=4, hold=0, channel_threshold=0, start_threshold=500,
+                    end_threshold=200, lookback=16, prompt_length=4, ratio=128, asymmetry=0,
+                    drift_min=100, drift_max=200, max_width=0xFFFF)
+    apply, _ = case.setup(config)
+
+    # Three pairs at a drift of 150 with rec_ready low. The first record is
+    # on the port, the second waits in the output and the third S2 is
+    # decided and waits behind them when a commit lowers DRIFT_MAX to 90.
+    # Its S1 must stay in the ring, and 300 later S1s then wrap the ring
+    # over the entry while the pair still waits.
+    first = apply + 200
+    case.stall(first - 50, 7000)
+    pairs = []
+    for line in range(first, first + 1200, 400):
+        case.pulse(line, "S1", ALL_CHANNELS, shape=(125,), jitter=0)
+        case.pulse(line + 150, "S2", TOP_CHANNELS, shape=(125,) * 20, jitter=0)
+        pairs.append(line)
+    narrow = replace(config, drift_min=20, drift_max=90)
+    apply, _ = case.commit(case.configure(first + 1140, narrow, (DRIFT_MIN, DRIFT_MAX)))
+    later = range(first + 1400, first + 1400 + 16 * 300, 16)
+    for line in later:
+        case.pulse(line, "S1", case.rng.sample(ALL_CHANNELS, 24), shape=(125,), jitter=0)
+    release = first - 50 + 7000
+    case.snapshot(release - 400, (SNAP_CANDIDATES, SNAP_DROP_FULL, SNAP_STATUS))
+    case.snapshot(release + 200, (SNAP_CANDIDATES, SNAP_PAIRS, SNAP_DROP_FULL))
+    case.lines = release + 500
+    result = case.build()
+    classes_as_planned(case, result)
+
+    expect(len(result.records) == 3, f"drift_window_pending_pair: {len(result.records)} records")
+    for line, beats in zip(pairs, result.records):
+        record = fields(beats)
+        s1 = candidate_at(result, line)
+        expect(record["drift"] == 150 and record["s1_area"] == s1.top + s1.bottom == 4000,
+               f"drift_window_pending_pair: pair at {line} carries {record}")
+    expect(apply - (pairs[-1] + 150) > 150, "drift_window_pending_pair: commit too close to the third S2")
+    reads = [op for op in result.ops if op.code == model.OP_READ]
+    status = next(op for op in reads if op.a == SNAP_STATUS)
+    expect((status.b >> 4) & 0x1FF == 256 and status.c == 0xFFFFFFFF,
+           "drift_window_pending_pair: ring not full during the stall")
+    counts = [(op.a, op.b) for op in reads if op.a in (SNAP_CANDIDATES, SNAP_PAIRS, SNAP_DROP_FULL)]
+    expect(all(op.c == 0xFFFFFFFF for op in reads), "drift_window_pending_pair: masked read")
+    expect(counts == [(SNAP_CANDIDATES, 260), (SNAP_DROP_FULL, 46),
+                      (SNAP_CANDIDATES, 260), (SNAP_PAIRS, 3), (SNAP_DROP_FULL, 46)],
+           f"drift_window_pending_pair: counters {counts}")
+    return case
+
+
 # ----------------------------------------------------------------
 # Directed runs
 # ----------------------------------------------------------------
@@ -1275,9 +1326,10 @@ RUNS = {
     "directed_window":    directed_window,
     "time_wrap":          time_wrap,
     "directed_apb":       directed_apb,
-    "apb_reset_release":   apb_reset_release,
-    "both_resets_release": both_resets_release,
-    "end_threshold_zero":  end_threshold_zero,
+    "apb_reset_release":         apb_reset_release,
+    "both_resets_release":       both_resets_release,
+    "end_threshold_zero":        end_threshold_zero,
+    "drift_window_pending_pair": drift_window_pending_pair,
 }
 
 
@@ -1290,9 +1342,9 @@ def main(names):
         size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
         total += size
         masked = len(case.result.masked_reads)
-        print(f"{name:20s} {case.lines:6d} cycles {len(case.result.records):5d} records "
+        print(f"{name:26s} {case.lines:6d} cycles {len(case.result.records):5d} records "
               f"{len(case.result.core.candidates):5d} candidates {masked:3d} masked reads {size:8d} bytes")
-    print(f"{'total':20s} {total:8d} bytes")
+    print(f"{'total':26s} {total:8d} bytes")
 
 
 if __name__ == "__main__":
