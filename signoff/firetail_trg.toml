@@ -101,7 +101,8 @@ output_ns = [0.0, 3.0]
 [[extra_bench]]
 top      = "firetail_trg_tb"
 files    = ["tb/firetail_trg_tb.sv"]
-plusargs = ["+test=apb_reset_release", "+test=both_resets_release", "+test=end_threshold_zero"]
+plusargs = ["+test=apb_reset_release", "+test=both_resets_release", "+test=end_threshold_zero",
+            "+test=drift_window_pending_pair"]
 
 # ----------------------------------------------------------------
 # Scan inserted at layout
