@@ -19,59 +19,77 @@ model's. Cases are generated files and are committed with their generator.
 2 Runs
 ======
 
-The testbench has the fifteen runs below, selected by ``+test=NAME``, which
+The testbench has the sixteen runs below, selected by ``+test=NAME``, which
 is also the folder of the case under ``tests/cases/``. The sign-off command
-takes at most twelve runs of one bench, so the last three are runs of a
+takes at most twelve runs of one bench, so the last four are runs of a
 second instance of the same bench in the sign-off configuration. The
 ``bench`` check plays the first twelve only, and the ``coverage`` and
-``mutants`` checks play all fifteen.
+``mutants`` checks play all sixteen.
 
-=======================  ==============================================================
-Run                      Content
-=======================  ==============================================================
-``idle``                 noise only, baselines tracking
-``partial``              pulses on a quarter of the channels, a tenth of the time
-``sustained_workload``   pulses on all channels, one candidate per 8 cycles, L = 16;
-                         prints the throughput figures, gives the power activity
-``sustained_l255``       the same at L = 255
-``core_reset``           core reset alone in mid-traffic, at its minimum length, in
-                         each phase of the commit and snapshot handshakes, with an
-                         access in the first cycle after it ends; exact LOST reads
-                         where the reset falls inside the APB keep check
-``apb_reset``            APB reset alone, the same cases
-``both_resets``          both resets together and overlapping
-``backpressure``         ``rec_ready`` low for 3,000 cycles during a candidate train,
-                         then a full ring with exact drops and an S2 inside an S1
-                         train
-``directed_front_end``   one- and two-sample pulses at hold 0 and 15, window edges,
-                         a lone sample just under the threshold, a positive
-                         excursion that needs the pulse length limit, a core reset
-                         with front ends on the reset configuration, and a core
-                         reset after a commit of K = 9 and threshold 20 with a
-                         step on every channel, K = 2 to 9 on noise with a pair
-                         on every channel at each K
-``directed_window``      commit of a new L mid-pulse, refill with nonzero region sums,
-                         pulses in the first allowed sample after the guard, a dip
-                         right after reset that the baseline must follow
-``time_wrap``            timestamp loaded near 2^32, S1 and S2 across the wrap, ageing,
-                         backward timestamp load with a carry across a byte,
-                         retirement under a long stall
-``directed_apb``         out-of-range writes, writes during a commit, burst drops,
-                         large S2 areas for the classifier widths
-``apb_reset_release``    APB reset alone, each followed by one transfer whose setup
-                         phase falls in the first or second ``apb_pclk`` cycle after
-                         the release: a configuration write read back later, an ID
-                         read, a configuration read, ``COMMIT.GO`` with
-                         ``COMMIT.BUSY`` and a commit of the reset configuration that
-                         disables the core, ``SNAPSHOT.GO`` with ``SNAPSHOT.VALID``,
-                         and an out-of-range write
-``both_resets_release``  the same transfers after both resets together, also with
-                         the setup phase in the third cycle, whose access phase has no
-                         wait state
-``end_threshold_zero``   a write of ``END_THRESHOLD`` = 0 that is refused, both range
-                         ends, then three pairs at ``END_THRESHOLD`` = 1 whose S2
-                         closes LONG at ``MAX_WIDTH`` = 64
-=======================  ==============================================================
+=============================  ==============================================================
+Run                            Content
+=============================  ==============================================================
+``idle``                       noise only, baselines tracking
+``partial``                    pulses on a quarter of the channels, a tenth of the time
+``sustained_workload``         pulses on all channels, one candidate per 8 cycles, L = 16;
+                               prints the throughput figures, gives the power activity
+``sustained_l255``             the same at L = 255
+``core_reset``                 core reset alone in mid-traffic, at its minimum length, in
+                               each phase of the commit and snapshot handshakes, with an
+                               access in the first cycle after it ends; exact LOST reads
+                               where the reset falls inside the APB keep check
+``apb_reset``                  APB reset alone, the same cases
+``both_resets``                both resets together and overlapping
+``backpressure``               ``rec_ready`` low for 3,000 cycles during a candidate train,
+                               then a full ring with exact drops and an S2 inside an S1
+                               train
+``directed_front_end``         one- and two-sample pulses at hold 0 and 15, window edges,
+                               a lone sample just under the threshold, a positive
+                               excursion that needs the pulse length limit, a core reset
+                               with front ends on the reset configuration, and a core
+                               reset after a commit of K = 9 and threshold 20 with a
+                               step on every channel, K = 2 to 9 on noise with a pair
+                               on every channel at each K
+``directed_window``            commit of a new L mid-pulse, refill with nonzero region sums,
+                               pulses in the first allowed sample after the guard, a dip
+                               right after reset that the baseline must follow
+``time_wrap``                  timestamp loaded near 2^32, S1 and S2 across the wrap, ageing,
+                               backward timestamp load with a carry across a byte,
+                               retirement under a long stall
+``directed_apb``               out-of-range writes, writes during a commit, burst drops,
+                               large S2 areas for the classifier widths
+``apb_reset_release``          APB reset alone, each followed by one transfer whose setup
+                               phase falls in the first or second ``apb_pclk`` cycle after
+                               the release: a configuration write read back later, an ID
+                               read, a configuration read, ``COMMIT.GO`` with
+                               ``COMMIT.BUSY`` and a commit of the reset configuration that
+                               disables the core, ``SNAPSHOT.GO`` with ``SNAPSHOT.VALID``,
+                               and an out-of-range write
+``both_resets_release``        the same transfers after both resets together, also with
+                               the setup phase in the third cycle, whose access phase has no
+                               wait state
+``end_threshold_zero``         a write of ``END_THRESHOLD`` = 0 that is refused, both range
+                               ends, then three pairs at ``END_THRESHOLD`` = 1 whose S2
+                               closes LONG at ``MAX_WIDTH`` = 64
+``drift_window_pending_pair``  a commit that lowers ``DRIFT_MAX`` below the drift of a pair
+                               that is decided and waits behind two records under a stall,
+                               then 300 S1s that wrap the ring before ``rec_ready`` rises.
+                               Every record must carry its own S1, and the candidate and
+                               full-drop counts read exactly
+=============================  ==============================================================
+
+The run ``drift_window_pending_pair`` meets a decided pair with a commit of
+the drift window (Firetail-TRG block specification, sections 4.3 to 4.5).
+Three pairs at a drift of 150 wait behind ``rec_ready`` low with a window of
+100 to 200. The first record is on the port, the second waits in the record
+output and the third S2 is decided when a commit sets the window to 20 to
+90. The third pair's S1 must stay in the ring until the pair's record enters
+the output, so the ring holds that S1, its S2 and 254 of the 300 S1s that
+follow, and 46 are dropped. A copy of the RTL with the pairing engine of
+release 1.4 (commit ``68cf5f0``), which retired the S1 at the commit, fails
+the run. Its third record carries the DRIFT (0x3EE5E) and S1_AREA (3000) of
+a later S1, and ``SNAP_CANDIDATES`` and ``SNAP_DROP_FULL`` read 261 and 45
+against 260 and 46.
 
 3 Case format
 =============
@@ -163,7 +181,10 @@ change, and ``directed_front_end`` now catches both (section 5.6). Run M4,
 the same command at commit ``94f238f``, catches 26 of the 30 and 17 of the
 20. Run M5 (``signoff run --only mutants -j 4`` on the RTL of commit
 ``5093029``, which is that of M4) gives the same figures and the same
-seven survivors in 215 s. The table below lists them with the section
+seven survivors in 215 s. Run M6
+(``signoff run --only lock,design,bench,coverage,mutants -j 4`` at commit
+``755b0b9``) plays all sixteen runs on the RTL with the mended pairing
+engine and gives the same figures and survivors again. The table below lists them with the section
 that explains why no test at the ports can catch them. Mutant 9 is
 proved equivalent at the outputs of its unit by a formal proof (section
 5.2), and the others rest on the reasoning of their sections. Mutant
@@ -402,19 +423,19 @@ passes all twelve runs of commit ``b27df11`` and fails this case with 13 of
 5.8 Run times and coverage
 --------------------------
 
-The sign-off command's figures for runs M3 and M4, at six threads, are
-given in the table below. The bench time is mostly the Verilator build,
+The sign-off command's figures for runs M3 and M4, at six threads, and
+for run M6, at four threads, are given in the table below. The bench time is mostly the Verilator build,
 since no run takes more than 0.2 s.
 
-================  ==========  ==========
-Figure            M3          M4
-================  ==========  ==========
-bench             14 s        16 s
-coverage          16 s        18 s
-mutants           182 s       167 s
-line coverage     99.49 %     99.49 %
-branch coverage   98.89 %     98.89 %
-================  ==========  ==========
+================  ==========  ==========  ==========
+Figure            M3          M4          M6
+================  ==========  ==========  ==========
+bench             14 s        16 s        28 s
+coverage          16 s        18 s        31 s
+mutants           182 s       167 s       233 s
+line coverage     99.49 %     99.49 %     99.49 %
+branch coverage   98.89 %     98.89 %     98.89 %
+================  ==========  ==========  ==========
 
 6 Four-state reset simulation
 =============================
@@ -436,13 +457,14 @@ reads, and a copy with the core reset synchronizer's reset pin at X fails.
 
 The points below are known gaps of the runs. No check fails on them.
 
-* The runs ``apb_reset_release``, ``both_resets_release`` and
-  ``end_threshold_zero`` belong to the second bench instance. The
-  ``coverage`` and ``mutants`` checks play them in ``make ci`` and ``make
-  signoff``, but the ``bench`` and ``gatesim`` checks and the release check
-  (``signoff run --release``) do not, so no netlist is simulated with a
-  transfer at reset release or a write of ``END_THRESHOLD`` = 0. They catch
-  no mutant that the first twelve runs miss.
+* The runs ``apb_reset_release``, ``both_resets_release``,
+  ``end_threshold_zero`` and ``drift_window_pending_pair`` belong to the
+  second bench instance. The ``coverage`` and ``mutants`` checks play them
+  in ``make ci`` and ``make signoff``, but the ``bench`` and ``gatesim``
+  checks and the release check (``signoff run --release``) do not, so no
+  netlist is simulated with a transfer at reset release, a write of
+  ``END_THRESHOLD`` = 0 or a drift-window commit over a waiting pair. They
+  catch no mutant that the first twelve runs miss.
 * After both resets a ``COMMIT.GO`` at release is seen only as
   ``COMMIT.BUSY`` reading 1 and then 0, because a commit of the reset
   configuration leaves the core as it was. Its effect on the core is
