@@ -270,7 +270,11 @@ the oldest S2 that has not yet been scanned. With no such S2 it is the start
 of the oldest pulse not yet written to the queue (open, holding or in the
 classifier), and with none of those the timestamp of the current
 compare-aligned sample. No entry is retired while an S2 that could still
-match it waits, and no entry lives long enough to alias modulo 2^32.
+match it waits, and no entry lives long enough to alias modulo 2^32. The
+S1 entry of a decided pair stays in the queue until the pair record enters
+the record output, whatever the drift window does meanwhile. Entries
+retire oldest first, so the entries behind it stay as well, and under a
+stall they count towards the 256 of a full ring.
 
 A candidate that arrives while the ring holds 256 entries is dropped and
 counted in ``DROPPED_FULL``. Retirement runs in the pairing engine's free
@@ -298,7 +302,10 @@ S2s. With ``DRIFT_MIN > DRIFT_MAX`` nothing matches.
 A commit that changes ``DRIFT_MIN`` or ``DRIFT_MAX`` applies to every S2
 that is not yet decided when the commit is applied, and the S2 under way
 restarts its scan from the oldest entry. Entries that the old
-``DRIFT_MAX`` has already retired are not brought back. Whether an S2 is
+``DRIFT_MAX`` has already retired are not brought back. A pair decided
+before the commit keeps its S1, which stays in the queue until the pair
+record enters the record output (section 4.3), so the record carries that
+S1 even where the new window would have retired it. Whether an S2 is
 still undecided at that moment depends on the engine's scan, so it is free
 for an S2 written to the queue within its decision time (below) before the
 commit is applied.
