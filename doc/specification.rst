@@ -293,8 +293,11 @@ counts in ``DISCARDED``. A pair record already in the record output is delivered
 The pairing engine takes the S2 entries in queue order. For an S2 it counts
 the S1 entries ahead of it in the queue whose drift
 ``S2.START - S1.START`` (modulo 2^32) lies in ``[DRIFT_MIN, DRIFT_MAX]``. The
-scan starts at the oldest entry that can still match and stops at the second
-match or at the first entry with a drift below ``DRIFT_MIN``. When exactly
+engine keeps this window of entries from one S2 to the next. The scan of an
+S2 drops from it the entries with a drift above ``DRIFT_MAX``, then takes in
+the entries that follow, up to the first one with a drift below
+``DRIFT_MIN`` or up to the S2. The entries dropped or taken in are the
+entries scanned. When exactly
 one S1 matches, the engine reads that S1's full record and emits a pair
 record. Otherwise the S2 produces nothing. An S1 can be paired with several
 S2s. With ``DRIFT_MIN > DRIFT_MAX`` nothing matches.
@@ -312,13 +315,16 @@ commit is applied.
 
 The engine scans at least one entry per cycle while a candidate is written
 every 8 cycles. An S2 is decided within 9 cycles plus one cycle per entry
-scanned, write cycles apart, counted from the cycle in which it becomes the
-S2 under way (its queue write, when no other S2 waits). A pair record enters
-the record output at most 4 cycles after the decision, and its first beat is
-on the port one cycle later. With a one-entry scan the decision comes 10
-cycles after the queue write and the first beat 15 cycles after it. The S1
-read of the previous pair, retirement reads and the classification of
-entries written ahead of the S2 add cycles to this. Back-pressure on
+scanned, counted from its queue write or from the decision of the S2 before
+it, whichever is later, plus at most 2 cycles for the S1 read of a pair
+decided before it, and 2 cycles per entry retired or classified ahead of it
+in that time. The S2 itself counts as such an entry when it is classified
+by a read of the queue rather than at its queue write. Write cycles, and
+cycles in which a decided pair waits for a free place in the record output,
+are not counted. A pair record enters the record output at most 4 cycles
+after the decision, and its first beat is on the port one cycle later. With
+a one-entry scan and no other work the decision comes 10 cycles after the
+queue write and the first beat 15 cycles after it. Back-pressure on
 ``rec_ready`` stalls the pairing engine only. The record output holds two
 pair records, one being sent and one waiting. An S2 without a pair is
 scanned once its outcome is decided. An S2 with a pair counts as scanned
@@ -624,16 +630,18 @@ end.
 6 Throughput and latency
 ========================
 
-=====================================  ===================================
+=====================================  =============================================================
 Figure                                 Value
-=====================================  ===================================
+=====================================  =============================================================
 Samples accepted                       32 per cycle, always
 Candidates                             one per 8 cycles, sustained
 Queue scan                             at least one entry per cycle
-S2 decision                            9 cycles plus one per entry scanned
+S2 decision (section 4.4)              9 cycles plus one per entry scanned, plus at most 2 for the
+                                       S1 read of a pair decided before it and 2 per entry retired
+                                       or classified ahead of it
 Port to total-sum compare (``D``)      7 cycles
 Baseline update                        1 cycle
-=====================================  ===================================
+=====================================  =============================================================
 
 7 Floorplan and clocking
 ========================
