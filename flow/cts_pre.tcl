@@ -123,8 +123,10 @@ proc iterm_xy {iterm} {
 
 # A gate whose loads lie in several tiles gets a clone in each tile that
 # holds at least CLOCK_GATE_CLONE_MIN of them, and loads of the other tiles
-# join the nearest. Each gate then stands at the centre of its own loads,
-# so that no gated clock leaves its tile or crosses a macro row. Gates that
+# join the nearest of their own band. A band where no tile holds that many
+# keeps its loads in one group of its own. Each gate then stands at the
+# centre of its own loads, so that no gated clock leaves its band or
+# crosses a macro row. Gates that
 # drive registers are cloned first, then the gates above them, whose loads
 # are by then the clones. Clones share the gate's clock, enable and test
 # enable.
@@ -172,21 +174,30 @@ proc clone_gate {inst minimum} {
       lappend joined {*}$loads
     }
   }
-  if {[dict size $kept] == 0} {
-    set kept [dict create all [concat {*}[dict values $tiles]]]
-    set joined {}
+  # A joined load crossing a macro row took 0.6 ns more clock in run F15
+  set centres {}
+  dict for {tile loads} $kept {
+    dict set centres $tile [centroid $loads]
   }
   foreach load $joined {
     lassign $load x y
+    set band [band_of $y]
     set best ""
-    dict for {tile loads} $kept {
-      lassign [centroid $loads] cx cy
+    dict for {tile centre} $centres {
+      if {[lindex [split $tile _] 0] ne $band} {
+        continue
+      }
+      lassign $centre cx cy
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $tile]
       }
     }
-    dict lappend kept [lindex $best 1] $load
+    if {$best eq ""} {
+      dict lappend kept ${band}_joined $load
+    } else {
+      dict lappend kept [lindex $best 1] $load
+    }
   }
 
   # The original keeps the group nearest to it
