@@ -746,11 +746,14 @@ on Metal4 and Metal5 only. The tree stage estimates those nets as Metal4.
 
 Clock gates. A clock gate whose loads lie in several tiles gets a clone in
 each tile that holds at least 4 of them. The loads of the other tiles join
-the nearest clone. Gates that drive registers are cloned first, then the
-upper gates, whose loads are by then those clones, and an upper gate gets a
-clone in every tile that holds one of its lower gates. Each gate and clone
-stands at the centre of its loads, so that no gated branch leaves its tile
-or crosses a macro row. The transport and aligned gates of the total sum,
+the nearest clone in their own band (band 2, the corridor between the
+macro rows, or band 1), and where no tile of a band holds 4, that band's
+loads share a clone of their own. Gates that drive registers are cloned
+first, then the upper gates, whose loads are by then those clones, and an
+upper gate gets a clone in every tile that holds one of its lower gates.
+Each gate and clone stands at the centre of its loads, so that no gated
+branch leaves its band or crosses a macro row. The transport and aligned
+gates of the total sum,
 whose registers lie in both bands, are cloned this way. A clone shares the
 gate's clock, enable and test enable (``scan_en``), so the clock-gating
 rules of section 5.6 hold for each clone as for the gate.
