@@ -365,3 +365,15 @@ cases below into this table. Each names the check or run that covers it.
        used and run F14 did not need.
      - sign-off ``drc`` of the release run; run J1 (``drc`` on F11's
        layout with the net routed again)
+   * - K10
+     - A tile with fewer than 4 loads of a clock gate sent them to the
+       nearest clone by distance alone, across a macro row. In run F15 two
+       transport registers in band 1 hung on a clone in band 2 behind six
+       repeaters (2.589 ns at slow, target 2.5 ns), and groups that mixed
+       the corridor with band 2 ran their trees up and down the corridor.
+     - moderate
+     - Such loads join the nearest clone of their own band, and a band
+       without a kept tile gets one clone for its loads (specification,
+       section 7.5).
+     - closure step of ``make signoff`` (latest register clock and
+       spread); trial U4 at the tree stage; run F16
