@@ -66,6 +66,9 @@ F12    945c26d     route       n/a        n/a       n/a       n/a       n/a    n
 J2     F11 base    reroute     n/a        n/a       n/a       n/a       0      n/a         Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
 F13    af9342e     GDS, ECO    +0.132     0         +0.053    0         0      1,003,891   Runs J1, J2, F12 and F13: the Metal2 notch and release 1.3
 F14    68cf5f0     GDS, ECO    +0.421     0         +0.050    0         0      1,007,926   Run F14: release 1.4
+F15    3990a3a     GDS, ECO    +0.395     0         +0.052    0         0      1,011,748   Runs F15, U4 and F16: release 1.5
+U4     F15 place   clock tree  n/a        n/a       n/a       n/a       n/a    n/a         Runs F15, U4 and F16: release 1.5
+F16    3bdd73b     GDS, ECO    +0.277     0         +0.046    0         0      1,004,675   Runs F15, U4 and F16: release 1.5
 =====  ==========  ==========  =========  ========  ========  ========  =====  ==========  ====================================
 
 Four further records decide no run of their own: the choice of the region
@@ -147,6 +150,16 @@ a stop.
 F14 is ``make signoff`` of commit ``68cf5f0`` (release 1.4) from an empty
 build folder, followed by ``make handoff``, ``make handoff-fault``, ``make
 handoff-route``, ``make handoff-route-fault`` and ``signoff run
---release``, each run once without a stop. Its sign-off figures are in
-``signoff.csv``, written by ``signoff run --record``, and ``layout.png`` is
-its GDS (record of run F14).
+--release``, each run once without a stop (record of run F14).
+
+F15 is ``make signoff`` of commit ``3990a3a`` from an empty build folder,
+followed by the hand-off targets and ``signoff run --release``. It passed
+sign-off, but its closure step failed the latest register clock, so it
+did not release. U4 repeats only the tree stage on F15's placement, judged
+by the clock report with placement parasitics. F16 is ``make signoff`` of
+commit ``3bdd73b`` (release 1.5) from an empty build folder, followed by
+``make handoff``, ``make handoff-fault``, ``make handoff-route``, ``make
+handoff-route-fault`` and ``signoff run --release``, each run once without
+a stop. Its sign-off figures are in ``signoff.csv``, written by ``signoff
+run --record``, and ``layout.png`` is its GDS (record of runs F15, U4 and
+F16).

@@ -14,23 +14,23 @@ SRAMs) and pairs each S2 with the single S1 that precedes it by the
 programmed drift window. Pair records leave on a 64-bit valid/ready port.
 Configuration and status are on APB at 50 MHz.
 
-Run F14, one `make signoff` of commit `68cf5f0` (release 1.4) from an
+Run F16, one `make signoff` of commit `3bdd73b` (release 1.5) from an
 empty build folder, ends **SIGNOFF PASS**: every check of the `signoff`
-command passes, setup at the slow corner by +0.421 ns and hold at the fast
-corner by +0.050 ns, and `signoff run --release` on its build passes as
-well. In release 1.4 an APB transfer that starts in the release cycles of
-the APB reset waits in its access phase and takes effect, and a write of
-END_THRESHOLD = 0 completes with `apb_pslverr` (specification, section
-5.2; interface document, sections 1.2 and 2). The specification is
-still not met in full. The project's own power check fails (0.280 idle and
-0.452 partial load, against 0.20 and 0.40), the register clock spread
-before the ECO stage reads 0.604 ns against 0.50 ns, and the starting
-utilization is 52.15% against 52%. Each open item stands in
-`signoff/pending` with its figure and cause.
+command passes, setup at the slow corner by +0.277 ns and hold at the fast
+corner by +0.046 ns, and `signoff run --release` on its build passes as
+well. In release 1.5 the S1 of a decided pair stays in the candidate ring
+until the pair record enters the record output, so a drift-window commit
+while the pair waits no longer lets a later candidate take its place
+(specification, sections 4.3 and 4.4). The specification is still not met
+in full. The project's own power check fails (0.278 idle and 0.451
+partial load, against 0.20 and 0.40), the register clock spread before the
+ECO stage reads 0.602 ns against 0.50 ns, and the starting utilization is
+52.07% against 52%. Each open item stands in `signoff/pending` with its
+figure and cause.
 
-![Layout of run F14](runs/layout.png)
+![Layout of run F16](runs/layout.png)
 
-The picture is run F14's GDS: delay SRAMs in rows A and B, queue SRAMs in
+The picture is run F16's GDS: delay SRAMs in rows A and B, queue SRAMs in
 row C, the front ends in band 2 above the south pins.
 
 ## Building and testing
@@ -55,10 +55,10 @@ repository. The project writes no copy, wrapper or test of its checks.
 | Command | What it does | Time (run) |
 |---|---|---|
 | `make ci` | the test command of CI (`.ci/run`): model, bench, four-state check, proof of mutant 9, flow through placement with its gate, `signoff --early`, floorplan and scan check | about 11 min |
-| `make signoff` | clean flow to GDS, the ECO stage, the project's own checks and `signoff run --record` | 185 min (F14, on a shared machine) |
-| `make handoff` | hand-off views in `build/handoff`, then their check | 5.4 min (F14) |
-| `make handoff-fault` | damaged copies of the views, each of which the check must fail | 78 s (F14) |
-| `make handoff-route`, `make handoff-route-fault` | trial chip route of the abstract, and the bad inputs that must fail it | 9 s and 22 s (F14) |
+| `make signoff` | clean flow to GDS, the ECO stage, the project's own checks and `signoff run --record` | 94 min (F16) |
+| `make handoff` | hand-off views in `build/handoff`, then their check | 4.1 min (F16) |
+| `make handoff-fault` | damaged copies of the views, each of which the check must fail | 52 s (F16) |
+| `make handoff-route`, `make handoff-route-fault` | trial chip route of the abstract, and the bad inputs that must fail it | 8 s and 16 s (F16) |
 | `make prove-mutant-9` | the equivalence proof of mutant 9 (verification plan, section 5.2) | 15 s |
 | `make clock-report` | clock arrival by band and gate level, tree and hold buffers, SRAM lead and clock-pin slew of a database (`CLOCK_REPORT_ODB`) | about 1 min (B1) |
 | `make power-census` | power by unit, register group and clock-tree part of a routed netlist (`POWER_NETLIST`, `POWER_SPEF`), from the activity of `make power-ratio` on it | about 40 s (F11) |
@@ -73,53 +73,55 @@ section 1).
 ## Targets and results
 
 The table holds the specification's targets against the figures of run
-F14 (release 1.4), timed and checked by the `signoff` command on its
+F16 (release 1.5), timed and checked by the `signoff` command on its
 extracted layout and recorded in `runs/signoff.csv` (runs folder, record
-of run F14).
+of runs F15, U4 and F16).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner with OCV, `core_clk` 7.518 ns | slack >= 0; ECO goal +0.25 ns | +0.421 ns (typical +2.018, fast +2.852; shift +1.926 ns) | F14 |
-| Hold, every corner | slack >= 0; +0.035 ns at fast | +0.129 ns slow, +0.083 ns typical, +0.050 ns fast | F14 |
-| `apb_pclk` 20 ns, both modes | slack >= 0 | met | F14 |
-| Uncertainty, port budgets, drivers and loads | 0.225/0.6/0.05 ns; 2.7, 3.0, 11 ns; `sg13g2_buf_4`, 10 fF | in the SDC, sdc check passes; port skew 0.330 ns at most 0.5 | F14, CI |
-| Starting utilization and outline | 52%, 2:1 | 52.15% at the frozen outline, open (51.97% in release 1.3) | F14 |
-| Die area, goal of the frozen outline | <= 2,817,600 um2 | 2,817,558 um2 | F14 |
-| Signal routing | Metal1 to Metal5 | Metal2 to Metal5, routing check passes | F14 |
-| Supply grid | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 pins, Metal5 over the SRAMs only, no TopMetal2 | F14 |
-| Static IR drop per rail | 3% | 0.037% VDD, 0.048% VSS | F14 |
-| Idle power / full load | <= 20% | 28.0% (17.88 of 63.79 mW) | F14, routed netlist, steady spans |
-| Partial load / full load | <= 40% | 45.2% (28.84 of 63.79 mW) | F14, routed netlist, steady spans |
+| Setup, slow corner with OCV, `core_clk` 7.518 ns | slack >= 0; ECO goal +0.25 ns | +0.277 ns (typical +1.968, fast +2.827; shift +2.087 ns) | F16 |
+| Hold, every corner | slack >= 0; +0.035 ns at fast | +0.051 ns slow, +0.096 ns typical, +0.046 ns fast | F16 |
+| `apb_pclk` 20 ns, both modes | slack >= 0 | met | F16 |
+| Uncertainty, port budgets, drivers and loads | 0.225/0.6/0.05 ns; 2.7, 3.0, 11 ns; `sg13g2_buf_4`, 10 fF | in the SDC, sdc check passes; port skew 0.340 ns at most 0.5 | F16, CI |
+| Starting utilization and outline | 52%, 2:1 | 52.07% at the frozen outline, open (51.97% in release 1.3) | F16 |
+| Die area, goal of the frozen outline | <= 2,817,600 um2 | 2,817,558 um2 | F16 |
+| Signal routing | Metal1 to Metal5 | Metal2 to Metal5, routing check passes | F16 |
+| Supply grid | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 pins, Metal5 over the SRAMs only, no TopMetal2 | F16 |
+| Static IR drop per rail | 3% | 0.044% VDD, 0.042% VSS | F16 |
+| Idle power / full load | <= 20% | 27.8% (17.65 of 63.41 mW) | F16, routed netlist, steady spans |
+| Partial load / full load | <= 40% | 45.1% (28.61 of 63.41 mW) | F16, routed netlist, steady spans |
 | Samples per cycle | 32 | 32 | bench, sustained run |
 | Cycles per candidate | <= 8 | 8 | bench, sustained run |
 | Port to total-sum compare | <= 8 cycles | 7 | specification, bench |
 | Baseline update | 1 cycle | 1 | specification, bench |
-| Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs of the bench on RTL, gatesim 24 of 24 on synthesized and final netlists; 3 more runs on RTL alone (verification plan, section 7) | F14 |
-| Clock-pin slew at typical | <= 150 ps | 50.2 ps at sign-off; 83.2 ps typical and 120.1 ps slow before the ECO stage | F14 |
-| SRAM clock lead at slow | 0.5 to 0.8 ns | 0.62 to 0.77 ns | F14, clock report |
-| Register clock spread before the ECO stage, slow | <= 0.50 ns | 0.604 ns, open (sample-bus registers 0.25 ns ahead) | F14, clock report |
-| Latest register clock before the ECO stage, slow | <= 2.5 ns | 2.188 ns | F14, clock report |
-| Hold buffers in the final block | <= 339 | 49 | F14, clock report |
-| Slew, capacitance, fanout | library limits | none over | F14 |
-| DRC, LVS | clean | LVS clean; DRC 0 markers in the main rule sets (extra sets left out, see below) | F14 |
-| Placed cells (estimate) | about 32,000 | 65,876 without fill | F14 |
+| Bit-exact against the model | RTL and netlists, three workloads | 12 of 12 runs of the bench on RTL, gatesim 24 of 24 on synthesized and final netlists; 4 more runs on RTL alone (verification plan, section 7) | F16 |
+| Clock-pin slew at typical | <= 150 ps | 48.6 ps at sign-off; 81.7 ps typical and 121.5 ps slow before the ECO stage | F16 |
+| SRAM clock lead at slow | 0.5 to 0.8 ns | 0.58 to 0.76 ns | F16, clock report |
+| Register clock spread before the ECO stage, slow | <= 0.50 ns | 0.602 ns, open (sample-bus registers 0.25 ns ahead) | F16, clock report |
+| Latest register clock before the ECO stage, slow | <= 2.5 ns | 2.143 ns | F16, clock report |
+| Hold buffers in the final block | <= 339 | 52 | F16, clock report |
+| Slew, capacitance, fanout | library limits | none over | F16 |
+| DRC, LVS | clean | LVS clean; DRC 0 markers in the main rule sets (extra sets left out, see below) | F16 |
+| Placed cells (estimate) | about 32,000 | 65,523 without fill | F16 |
 
 ## Status
 
 The RTL was frozen at commit `dd3cf80` with the outline. After the freeze
-it changed twice. Registers that hold still at idle take no clock, the
-gates stand in two levels and the pairing engine is clocked only with
+it changed three times. Registers that hold still at idle take no clock,
+the gates stand in two levels and the pairing engine is clocked only with
 work, with their reasons in the power records (specification, section
 5.6; design review, section 3; runs G1, G2 and Q1). The APB bank decodes a
 transfer that waits in its access phase and refuses END_THRESHOLD = 0
-(release 1.4). The outline stayed as frozen.
+(release 1.4). The pairing engine keeps a decided pair's S1 in the ring
+until the pair record enters the record output (release 1.5). The outline
+stayed as frozen.
 
-`make signoff` runs the flow from a clean build to GDS (75 minutes on 8
-threads in run F14, which shared the machine with other runs), the ECO
-stage on the routed block in three rounds (84 minutes), the project's own
-checks and the `signoff` command (27 minutes, with `--record`). `make
-handoff` then writes the hand-off views from its result. Runs F4, F5, F13
-and F14 each ran both, once, without a stop.
+`make signoff` runs the flow from a clean build to GDS (44 minutes on 8
+threads in run F16), the ECO stage on the routed block in three rounds
+(32 minutes), the project's own checks and the `signoff` command (18
+minutes, with `--record`). `make handoff` then writes the hand-off views
+from its result. Runs F4, F5, F13, F14 and F16 each ran both, once,
+without a stop.
 
 Closed:
 
@@ -127,10 +129,13 @@ Closed:
   the reference model, including the idle, partial and sustained workloads,
   each reset alone and together in every handshake phase, long
   back-pressure, the timestamp wrap and a directed case for each review
-  finding. Three more runs on a second instance of the bench cover a
+  finding. Four more runs on a second instance of the bench cover a
   transfer in each of the first three cycles after an APB reset and after
-  both resets, and a write of END_THRESHOLD = 0; each of the three fails on
-  the APB bank of release 1.3 (runs, record of run F14). Coverage is 99.5%
+  both resets, a write of END_THRESHOLD = 0, and a drift-window commit
+  while a decided pair waits under a stall and the ring wraps. The first
+  three fail on the APB bank of release 1.3 (runs, record of run F14), the
+  fourth on the pairing engine of release 1.4 (record of runs F15, U4 and
+  F16). Coverage is 99.5%
   of lines and 98.9% of branches. Mutants: 26 of
   30 caught over all modules and 17 of 20 in control logic. The seven
   survivors cannot be caught at the ports (verification plan, section 5).
@@ -141,26 +146,29 @@ Closed:
 - Throughput and latency. 32 samples per cycle and 8 cycles per candidate in
   the sustained run. The compare sits 7 register stages behind the sample
   port, and the baseline loop is one cycle.
-- Setup. +0.421 ns at the slow corner in F14, past the ECO stage's goal of
-  +0.25 ns (+0.132 ns in F13). The ECO stage runs in rounds, each later one
+- Setup. +0.277 ns at the slow corner in F16, past the ECO stage's goal of
+  +0.25 ns (+0.421 ns in F14). The ECO stage runs in rounds, each later one
   on the block that the one before routed, as the `signoff` command
   extracts it, cuts the delay chains that timing repair strings on side
   paths back to their last buffer, and signs off the best of its rounds
   (specification, section 7.6; runs, records of runs V1 and V2, F3 and F4,
-  F9 to F11, and F14).
+  F9 to F11, F14 and F16).
 - Clock tree. The `core_clk` tree runs from a designed trunk on Metal4 and
   Metal5 with a non-default rule to a tap in each of 14 tiles, with clock
-  gates cloned per tile and the gate levels balanced at each tap
+  gates cloned per tile, loads that a tile cannot hold joining a clone of
+  their own band, and the gate levels balanced at each tap
   (specification, section 7.5). Before the ECO stage the latest register
-  is clocked at 2.188 ns at slow (F4 3.815 ns), no tree pin is over
-  120.1 ps at slow or 83.2 ps at typical, and the final block holds 49 hold
-  buffers (F4 1,019). The closure step of `make signoff` judges these
+  is clocked at 2.143 ns at slow (F4 3.815 ns, F15 2.589 ns before the
+  clones kept to their band), no tree pin is over 121.5 ps at slow or
+  81.7 ps at typical, and the final block holds 52 hold buffers (F4
+  1,019). The closure step of `make signoff` judges these
   figures and the margins against their targets (`make check-closure`,
   shown failing on every item by `make closure-fault`).
-- ECO stage. It routes only the nets that its edits change (1,940 of
-  about 66,400 in F14's first round, 751 in its second and 683 in its
-  third) and keeps every other wire (runs, record of run E1).
-- Router faults. The sign-off DRC of F14 marks nothing, so the flow routes
+- ECO stage. It routes only the nets that its edits change (2,036 of
+  about 66,100 in F16's first round, after which the block met both goals
+  and the later rounds made no edit) and keeps every other wire (runs,
+  record of run E1).
+- Router faults. The sign-off DRC of F16 marks nothing, so the flow routes
   no net again (specification, section 7.7). The step that routed the net
   of the Metal2 notch of runs F10 and F11 again, `flow/archive/route_post.tcl`
   with its list `flow/archive/route_again.txt`, is kept outside the build
@@ -168,11 +176,11 @@ Closed:
 - Constraints. `make exception-census` counts the endpoints under each
   exception; each bound covers the reset or crossing that its comment names
   (runs, exception census record).
-- Hold, electrical, layout. Hold at every corner (+0.050 ns at fast), slew,
+- Hold, electrical, layout. Hold at every corner (+0.046 ns at fast), slew,
   capacitance and fanout, port skew, DRC (main rule sets), LVS, antenna,
   routing, grid, static IR drop, equivalence and gate-level simulation of
-  both netlists pass on F14.
-- Own checks on F14: scan flush of all 8 chains, four-state reset check of
+  both netlists pass on F16.
+- Own checks on F16: scan flush of all 8 chains, four-state reset check of
   the RTL and of the final netlist, floorplan and scan check (37 of 38, the
   starting utilization open, below).
 - Hand-off views: `make handoff` builds them and their check passes
@@ -185,23 +193,23 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Power ratios: 0.280 idle and 0.452 partial load on F14's routed netlist
+- Power ratios: 0.278 idle and 0.451 partial load on F16's routed netlist
   (limits 0.20 and 0.40), after three attempts at the causes that the power
   census found. The lower bits of the input registers and baselines, which
   the specification keeps running, their logic and the tree above the
-  gates draw most of the 17.9 mW at idle (power report).
-- Register clock spread before the ECO stage: 0.604 ns against 0.50 ns,
+  gates draw most of the 17.6 mW at idle (power report).
+- Register clock spread before the ECO stage: 0.602 ns against 0.50 ns,
   because the registers that capture the sample bus are clocked 0.25 ns
   ahead for the bus's input hold. Without that lead the spread was
   0.457 ns (run F6), and the base block needed 382 hold buffers.
-- Starting utilization: 52.15% of the frozen core against 52% (51.97% in
-  release 1.3). The front ends are mapped apart in synthesis (runs, record
-  of runs A0 to A6), and after the APB bank's change ABC maps 31 of the 32
-  channels 134 um2 larger each, with their RTL unchanged, because their
-  mapping follows the order and names that the synthesis of the whole
-  design gives its input (record of run F14).
+- Starting utilization: 52.07% of the frozen core against 52% (51.97% in
+  release 1.3, 52.15% in release 1.4). The front ends are mapped apart in
+  synthesis (runs, record of runs A0 to A6), and since the APB bank's
+  change of release 1.4 ABC maps their channels larger, with their RTL
+  unchanged, because their mapping follows the order and names that the
+  synthesis of the whole design gives its input (record of run F14).
 
-Weaknesses of release 1.4, listed though no check fails on them:
+Weaknesses of release 1.5, listed though no check fails on them:
 
 - An ECO round's electrical repair can split a high-fanout control tree
   with a weak buffer that its own estimate does not punish. In F14 the
@@ -214,9 +222,14 @@ Weaknesses of release 1.4, listed though no check fails on them:
   period. The sign-off modes hold both pins constant and time no path from
   them, so the rounds' setup figures can be set by paths that sign-off
   does not judge (F14: +0.101 ns after round 2 on the `scan_en` tree).
-- The three runs of the second bench instance are not simulated on the
+- The four runs of the second bench instance are not simulated on the
   netlists, and the release check does not play them (verification plan,
   section 7).
+- The decision-time bound of the pairing engine (specification, section
+  4.4) rests on the arbitration of the engine's reads and on traces of the
+  RTL in random runs of the queue, engine and record output outside the
+  repository. No test of the repository checks it, and a drift-window
+  commit that restarts a scan is not covered by those traces.
 
 Decisions that depart from the plan:
 
@@ -242,6 +255,74 @@ check, as the `signoff` command treats its own open items.
 Not checked here: the chip-level feed-point pitch (assumed in the
 integration notes). The `signoff` command judges its own checks; this
 project writes no copy of them.
+
+## Release 1.5
+
+Release 1.5 is commit `3bdd73b`, built by run F16 (`make signoff`, then
+`make handoff`, `make handoff-fault`, `make handoff-route` and `make
+handoff-route-fault`, from a fresh clone with an empty build folder, once
+and without a stop). The `signoff` command gives it SIGNOFF PASS, 28 checks
+passed, and `signoff run --release` on F16's build (its own output folder)
+gives SIGNOFF PASS, 29 checks passed, its record check comparing 19
+figures with `runs/signoff.csv`, which F16 wrote with `signoff run
+--record`. The hand-off check passed 44 of 44 items, the damaged copies
+failed it as required, and the trial chip route passed its 9 checks
+(integration notes). The commits after `3bdd73b` change only documents,
+run records, `signoff/pending`, `runs/signoff.csv` and the layout picture.
+
+Release 1.5 changes the pairing engine. While a decided pair waits for the
+record output, the head of the candidate ring now stops at the pair's S1
+entry, so that entry is neither retired nor written over until the pair
+record has taken its S1 fields, whatever a drift-window commit does
+meanwhile (specification, sections 4.3 and 4.4). In release 1.4 a commit
+that lowered DRIFT_MAX below the pair's drift made the S1 retirable, and
+once the ring wrapped the record carried a later candidate's S1. The ring
+now holds that entry for the whole wait, so DROPPED_FULL can count one
+candidate more than before. The comment on the front ends' local
+configuration registers now says that CHANNEL_THRESHOLD applies one sample
+before K, HOLD and MAX_WIDTH, as the specification's section 5.3 gives it.
+The clock-gate clones of the tree stage now keep loads that a tile cannot
+hold in their own band (specification, section 7.5). Run F15 laid out the
+new RTL without that change, passed sign-off and missed the latest-clock
+target at 2.589 ns, because two loads in band 1 hung on a clone in band 2
+(record of runs F15, U4 and F16; design review, case K10).
+
+The table compares F16 with F14 (release 1.4). Tree figures are the clock
+report of the routed block before the ECO stage, slack and port skew the
+`signoff` command's, and power the power-ratio script's on the final
+routed netlist at the typical corner.
+
+| Figure | F14 | F16 | Target |
+|---|---|---|---|
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, slow corner, `func` | +0.421 ns | +0.277 ns | >= 0 (sign-off), +0.25 ns (goal) |
+| Hold, fast corner | +0.050 ns | +0.046 ns | >= +0.035 ns |
+| Register clock spread, slow | 0.604 ns | 0.602 ns | <= 0.50 ns |
+| Latest register clock, slow | 2.188 ns | 2.143 ns | <= 2.5 ns |
+| Clock-tree pin slew, slow / typical | 120.1 / 83.2 ps | 121.5 / 81.7 ps | 150 / 135 ps |
+| Hold buffers, final block | 49 | 52 | <= 339 |
+| Port skew from the mean arrival | 0.330 ns | 0.340 ns | <= 0.5 ns |
+| Standard cells, idle / partial / full | 17.88 / 28.84 / 63.79 mW | 17.65 / 28.61 / 63.41 mW | |
+| Power ratios, idle / partial | 0.280 / 0.452 | 0.278 / 0.451 | 0.20 / 0.40 |
+| Starting utilization | 52.15% | 52.07% | 52% |
+| Placed cells | 65,876 | 65,523 | |
+
+What stays open (`signoff/pending`):
+
+- The power ratios, 0.278 and 0.451 against 0.20 and 0.40, with the causes
+  of release 1.2 (power report).
+- The register clock spread, 0.602 ns against 0.50 ns, because the
+  registers that capture the sample bus are clocked 0.25 ns ahead by
+  design.
+- The starting utilization, 52.07% against 52%, from the front ends'
+  mapping.
+
+What was not run: the trial chip's layout was not run through the kit's
+DRC, and its pins have no driver cells. The counterexample search of
+mutant 9 (about 20 minutes) is not part of `make ci` or of F16. The kit's
+extra DRC rule sets are left out, as in every release. The four runs of
+the second bench instance are not simulated on the netlists, and the
+release check does not play them.
 
 ## Release 1.4
 
