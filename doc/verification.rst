@@ -465,6 +465,14 @@ The points below are known gaps of the runs. No check fails on them.
   netlist is simulated with a transfer at reset release, a write of
   ``END_THRESHOLD`` = 0 or a drift-window commit over a waiting pair. They
   catch no mutant that the first twelve runs miss.
+* No run checks the decision-time bound of the pairing engine
+  (specification, section 4.4). Its figures come from the arbitration of
+  the engine's reads and from traces of a copy of the RTL outside the
+  repository: 800 random runs of the queue, engine and record output
+  (210,100 decisions) and the fifteen cases before
+  ``drift_window_pending_pair`` (634 decisions), none above the bound.
+  Those traces held the drift window constant, so the restart of a scan
+  after a drift-window commit is not covered.
 * After both resets a ``COMMIT.GO`` at release is seen only as
   ``COMMIT.BUSY`` reading 1 and then 0, because a commit of the reset
   configuration leaves the core as it was. Its effect on the core is
