@@ -97,57 +97,61 @@ end and the pairing engine clocked in a tenth of the cycles, which adds
 
 The main line builds ``core_clk`` from a designed trunk, clones the clock
 gates per tile and balances the gate levels with delay chains
-(specification, section 7.5). Run F14, which built release 1.4 (commit
-``68cf5f0``), was measured as in section 1, over the same spans. The
-table gives the clock tree and gates by part, F14 against F4, in mW.
+(specification, section 7.5). Run F16, which built release 1.5 (commit
+``3bdd73b``), was measured as in section 1, over the same spans. In its
+tree, a clock gate's loads in a tile that holds fewer than 4 of them join
+the nearest clone in their own band. The table gives the clock tree and
+gates by part, F16 against F4, in mW.
 
 ===========================================  ========  ========  =========  =========
-Part (mW)                                    F4 idle   F14 idle  F4 full    F14 full
+Part (mW)                                    F4 idle   F16 idle  F4 full    F16 full
 ===========================================  ========  ========  =========  =========
-Trunk (``clock_trunk_*``)                    n/a       1.363     n/a        1.363
-Tile taps                                    n/a       0.117     n/a        0.117
-Balance chains                               n/a       0.461     n/a        3.181
-Tree builder's buffers                       5.213     3.504     21.672     17.525
-Twin and gate buffers                        0.000     0.021     0.107      0.454
-Repeaters                                    1.738     0.666     3.893      1.155
+Trunk (``clock_trunk_*``)                    n/a       1.360     n/a        1.360
+Tile taps                                    n/a       0.127     n/a        0.127
+Balance chains                               n/a       0.514     n/a        2.560
+Tree builder's buffers                       5.213     3.445     21.672     18.094
+Twin and gate buffers                        0.000     0.010     0.107      0.423
+Repeaters                                    1.738     0.710     3.893      0.962
 SRAM clock buffers                           0.071     0.072     0.071      0.072
-Clock gates                                  0.292     0.286     0.982      0.899
-Clock-gate clones                            n/a       0.207     n/a        0.704
-``apb_pclk`` tree and gates                  0.169     0.130     0.170      0.131
-Clock tree and gates                         7.484     6.827     26.894     25.601
+Clock gates                                  0.292     0.287     0.982      0.909
+Clock-gate clones                            n/a       0.216     n/a        0.785
+``apb_pclk`` tree and gates                  0.169     0.126     0.170      0.127
+Clock tree and gates                         7.484     6.867     26.894     25.417
 ===========================================  ========  ========  =========  =========
 
 The parts come from ``make power-census`` on each final netlist (its table
 of parts above and below the gates). F4's tree had no trunk, taps or
-chains of its own: its delay buffers are among the tree builder's.
+chains of its own: its delay buffers are among the tree builder's. Each
+part is the sum of the census's rounded figures, so the parts of F16 at
+full load add up to 2 uW more than its total.
 
 The trunk's 37 ``sg13g2_buf_16`` and their wires draw 1.36 mW in every
 workload. Their nets carry the non-default rule of double width and
 spacing, whose share of that figure was not measured apart (no run with
 the trunk on the default rule was made). The tree builder's buffers,
-which F4's tree used for its whole height, draw 3.50 mW at idle against
-5.21 mW, and the repeaters 0.67 mW against 1.74 mW, since the trunk now
-carries the clock across the bands. The clock-gate clones add 0.21 mW
-at idle and 0.70 mW at full load. The balance chains draw 0.46 mW
+which F4's tree used for its whole height, draw 3.45 mW at idle against
+5.21 mW, and the repeaters 0.71 mW against 1.74 mW, since the trunk now
+carries the clock across the bands. The clock-gate clones add 0.22 mW
+at idle and 0.79 mW at full load. The balance chains draw 0.51 mW
 at idle. Behind a clock gate they now follow the gate and stop with it
 (record of runs U1 and U2). In run F9, with every chain ahead of its gate
 and ``sg13g2_buf_16`` taps, the clock group drew 7.83 mW at idle and the
 standard cells 18.66 mW, above F4's 18.54 mW.
 
-============================  =======  =======  =======  =======  =======  =======
-Standard cells (mW)           F4       F9       F10      F11      F13      F14
-============================  =======  =======  =======  =======  =======  =======
-Idle                          18.54    18.66    17.87    17.88    17.88    17.88
-Partial load                  29.79    30.07    29.01    28.96    28.96    28.84
-Full load                     65.71    64.72    64.17    63.88    63.88    63.79
-Clock group, idle             7.48     7.83     7.04     7.04     7.04     6.83
-Clock group, full load        26.89    26.60    25.84    25.81    25.81    25.60
-Idle / full load              0.282    0.288    0.278    0.280    0.280    0.280
-Partial / full load           0.453    0.465    0.452    0.453    0.453    0.452
-============================  =======  =======  =======  =======  =======  =======
+============================  =======  =======  =======  =======  =======  =======  =======
+Standard cells (mW)           F4       F9       F10      F11      F13      F14      F16
+============================  =======  =======  =======  =======  =======  =======  =======
+Idle                          18.54    18.66    17.87    17.88    17.88    17.88    17.65
+Partial load                  29.79    30.07    29.01    28.96    28.96    28.84    28.61
+Full load                     65.71    64.72    64.17    63.88    63.88    63.79    63.41
+Clock group, idle             7.48     7.83     7.04     7.04     7.04     6.83     6.87
+Clock group, full load        26.89    26.60    25.84    25.81    25.81    25.60    25.42
+Idle / full load              0.282    0.288    0.278    0.280    0.280    0.280    0.278
+Partial / full load           0.453    0.465    0.452    0.453    0.453    0.452    0.451
+============================  =======  =======  =======  =======  =======  =======  =======
 
-Idle and partial-load power of F10, F11, F13 and F14 lie below F4's. Both ratios
-still miss their limits, for the causes of section 3.
+Idle and partial-load power of F10, F11, F13, F14 and F16 lie below F4's.
+Both ratios still miss their limits, for the causes of section 3.
 
 5 History
 =========
@@ -155,7 +159,8 @@ still miss their limits, for the causes of section 3.
 Three changes aimed at the causes that the power census of run R7 found
 (runs folder, records of the census and of runs G1, G2 and Q1). Each was
 measured on a routed netlist with extracted parasitics, without the ECO
-stage, except F1, F4, F9 to F11, F13 and F14, which are final layouts.
+stage, except F1, F4, F9 to F11, F13, F14 and F16, which are final
+layouts.
 
 ======  ===========================================  ======  =======  ======
 Run     Change                                       Idle    Partial  Full
@@ -171,11 +176,12 @@ F10     F9, chains after the gates, buf_4 taps       0.278   0.452    64.17
 F11     F10, leaf rule, best ECO round               0.280   0.453    63.88
 F13     F11 with one net routed again, release 1.3   0.280   0.453    63.88
 F14     APB bank mended, new layout, release 1.4     0.280   0.452    63.79
+F16     pairing engine, clones in band, release 1.5  0.278   0.451    63.41
 ======  ===========================================  ======  =======  ======
 
 Full load is in mW. F9 to F13 are the main line's flow of section 4 on
-the same RTL, with the front ends mapped apart in synthesis, and F14 the
-same flow on the RTL of release 1.4. F1's clock
+the same RTL, with the front ends mapped apart in synthesis, and F14 and
+F16 the same flow on the RTL of releases 1.4 and 1.5. F1's clock
 tree is built to meet the clock-pin slew limit in its own stage
 (specification, section 7.5) and draws 2.6 mW more than G2's at full load,
 1.2 mW more at idle.
