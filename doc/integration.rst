@@ -22,26 +22,27 @@ interfaces document, section 1.
 1.1 Files
 ---------
 
-The views of release 1.4 come from run F14's database. Those of release
-1.3 came from run F13's, those of release 1.2 from run F5's, which is
-equal bit for bit to run F4's of release 1.1, and those of release 1.0 from
-run F1's. The sizes, times and timing-model figures in this section are
-those of run F14. There ``make handoff`` took 5 min 22 s: 31 to 33 s for
-each timing model, 69 to 70 s for each SDC, 10 s for the LEF and netlists
-and 12 s for the check. ``make -j3 handoff`` took 1 min 25 s on run R7's
-database, when the target was written, and was timed again only on run
-F4's (section 1.6). Run F14 ran the target serially.
+The views of release 1.5 come from run F16's database. Those of release
+1.4 came from run F14's, those of release 1.3 from run F13's, those of
+release 1.2 from run F5's, which is equal bit for bit to run F4's of
+release 1.1, and those of release 1.0 from run F1's. The sizes, times and
+timing-model figures in this section are those of run F16. There ``make
+handoff`` took 4 min 3 s: 25 s for each timing model, 54 to 55 s for each
+SDC, 6 s for the LEF and netlists and 8 s for the check. ``make -j3
+handoff`` took 1 min 25 s on run R7's database, when the target was
+written, and was timed again only on run F4's (section 1.6). Run F16 ran
+the target serially.
 
 ====================================  ======================================================  ==========
-File                                  Contents and origin                                     Size (F14)
+File                                  Contents and origin                                     Size (F16)
 ====================================  ======================================================  ==========
-``gds/firetail_trg.gds``              layout with fill cells, the final GDS of the ECO stage  93.5 MB
+``gds/firetail_trg.gds``              layout with fill cells, the final GDS of the ECO stage  93.3 MB
 ``lef/firetail_trg.lef``              abstract with pin channels and antenna figures          130 kB
 ``lib/firetail_trg_func_CORNER.lib``  timing model of mode ``func``, one file a corner        365 kB
-``netlist/firetail_trg.v``            final netlist without supply ports                      9.8 MB
+``netlist/firetail_trg.v``            final netlist without supply ports                      9.7 MB
 ``netlist/firetail_trg.pg.v``         final netlist with ``VDD`` and ``VSS``                  11.7 MB
-``spef/firetail_trg_CORNER.spef``     parasitics, sign-off's extraction, one file a corner    72.2 MB
-``sdc/firetail_trg_MODE.sdc``         constraints of ``func`` and ``shift`` in plain SDC      287 kB
+``spef/firetail_trg_CORNER.spef``     parasitics, sign-off's extraction, one file a corner    71.9 MB
+``sdc/firetail_trg_MODE.sdc``         constraints of ``func`` and ``shift`` in plain SDC      279 kB
 ``reports/density.txt``               layer density against the kit's rules (section 7)       2 kB
 ====================================  ======================================================  ==========
 
@@ -51,7 +52,7 @@ CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, the
 corners of sign-off. The GDS holds the filler cells of the rows but no
 density fill shapes (datatype 22), so density fill over the block is left to
 the chip. The netlists leave out the fill cells, which have no signal pin,
-as sign-off's own export does. For run F14 both are equal byte for byte to
+as sign-off's own export does. For run F16 both are equal byte for byte to
 that export.
 
 1.2 Abstract
@@ -81,7 +82,7 @@ for the full depth of the channel. The writer reads the margin from the
 layer's spacing table, so the channel follows the kit.
 
 The choice of channels rests on what the layout holds near the two pin
-edges. The table below gives the figures of run F14's final database.
+edges. The table below gives the figures of run F16's final database.
 Wires and via pads both count as shapes.
 
 =========================================  ==============================  ==============================
@@ -94,23 +95,23 @@ Edge to nearest SRAM                       553.62 um (row C)               11.34
                                                                            pins' corridor of 712.91 to
                                                                            1660.69 um)
 Pin nets' wiring below the rows, from      Metal2 at the pin, Metal3       Metal2 at the pin, Metal3
-the edge                                   0.315 um, Metal4 0.275 um,      1.155 um, Metal4 1.115 um
-                                           Metal5 1.06 um
+the edge                                   0.32 um, Metal4 and Metal5      1.16 um, Metal4 10.355 um
+                                           1.06 um
 Other nets' first shape, from the edge     10.71 um (supply stack)         10.71 um (supply stack)
-Nearest Metal2 of another net to a pin     0.28 um                         0.76 um
-Pins with another net's Metal3 within      95                              5
+Nearest Metal2 of another net to a pin     0.28 um                         0.60 um
+Pins with another net's Metal3 within      77                              8
 1.24 um of the edge, over the pin
 =========================================  ==============================  ==============================
 
 The band between each edge and the rows is the fan-out of the pin nets. The
-router spread them there on Metal2 to Metal5, with Metal3 and Metal4 from
-0.275 um off the south edge and 1.115 um off the north edge, and the
-nearest shape of any other net is a supply via stack 10.71 um in.
+router spread them there on Metal2 to Metal5, with Metal3 from 0.32 um
+off the south edge and 1.16 um off the north edge, and the nearest shape
+of any other net is a supply via stack 10.71 um in.
 Obstructions that followed the shapes on Metal2 would open only slivers
 between these fan-out wires, which a chip route cannot use. A channel over
 each pin, in contrast, holds no other net, because the nearest Metal2 of
 another net is 0.28 um from a pin's side, outside the 0.24 um margin.
-Over the pins on Metal3 the neighbours' jogs do pass (100 pins), so the
+Over the pins on Metal3 the neighbours' jogs do pass (85 pins), so the
 pins are reached on Metal2 alone, and only Metal2 is cut.
 
 The block's TopMetal1 holds only the supply straps. Each strap is cut out
@@ -136,30 +137,29 @@ taking the largest figure of a cell pin as OpenROAD's antenna checker does.
 A figure of zero is left out. The abstract's writer stops if the table is
 missing, lacks a signal pin or holds a line that it cannot read.
 
-The table below gives the figures of run F14's database.
+The table below gives the figures of run F16's database.
 
 =============================  =====  ===============  ============================
 Pins                           Count  Figure (um2)     Cells on the net
 =============================  =====  ===============  ============================
 inputs, gate area              434    0.1807           ``sg13g2_buf_1``
-``scan_in[6:0]``               7      0.1092           ``sg13g2_dlygate4sd3_1``
-``scan_in[7]``                 1      0.3146           ``sg13g2_buf_4``
+``scan_in[7:0]``               8      0.1092           ``sg13g2_dlygate4sd3_1``
 ``core_clk``                   1      1.4508           ``sg13g2_buf_16``
 ``apb_pclk``                   1      1.4508           two ``sg13g2_buf_8``
 ``apb_paddr[1:0]``             2      none             no cell (the bits are unused)
-inputs with diodes, diffusion  11     2.0154 a diode   11 ``sg13g2_antennanp``
+inputs with diodes, diffusion  14     2.0154 a diode   14 ``sg13g2_antennanp``
 outputs, diffusion             100    0.7086           ``sg13g2_buf_1``
 ``scan_out[7:0]``              8      1.4136           ``sg13g2_buf_4``
 =============================  =====  ===============  ============================
 
-Each of the 11 inputs with diodes has one and is also counted in the first
+Each of the 14 inputs with diodes has one and is also counted in the first
 row. No output net has a gate besides its driver, and none has a diode.
 
 The figures hold no metal and name no layer. The chip's check therefore
 does not count the block's own wire from a pin to its first cell, which was
 checked at the block's sign-off. It also takes a diode or driver as
-connected on every layer, although 322 of the 552 routed port nets of run
-F14 reach it through Metal3 or higher. Without diffusion, the kit allows
+connected on every layer, although 352 of the 552 routed port nets of run
+F16 reach it through Metal3 or higher. Without diffusion, the kit allows
 cumulative metal of 200 times the gate area, which is 21.8 um2 for a gate
 of 0.1092 um2 (about 110 um of Metal2 at its minimum width). The chip must
 run its own antenna check with the abstract on every net that reaches a
@@ -183,25 +183,29 @@ the port driver's delay to every arc. The supply ports are then written as
 A model holds the insertion delay of each clock port, setup and hold of each
 input against its clock, and the clock-to-output delay of each output as a
 table over the load. The table below gives some of these figures for run
-F14 (release 1.4). The whole layout of release 1.4 is new, so every figure
-of the models differs from those of release 1.3, whose ``core_clk``
-insertion at the slow corner was 1.22 to 2.13 ns.
+F16 (release 1.5). Release 1.5 has a new pairing engine, and each of its
+clock-gate clones serves loads of its own band only (specification,
+section 7.5). Its layout and every figure of the models therefore differ
+from those of release 1.4, whose ``core_clk`` insertion at the slow corner
+was 1.14 to 2.18 ns.
 
 ============================================  ===========  ===========  ===========
 Figure (ns)                                   slow         typical      fast
 ============================================  ===========  ===========  ===========
-``core_clk`` insertion, earliest to latest    1.14-2.18    0.73-1.38    0.50-0.95
-``apb_pclk`` insertion, earliest to latest    0.77-1.20    0.49-0.76    0.33-0.52
-``rec_valid`` clock-to-output at 1 fF, rise   2.55         1.60         1.08
+``core_clk`` insertion, earliest to latest    1.12-2.11    0.71-1.33    0.49-0.91
+``apb_pclk`` insertion, earliest to latest    0.75-1.12    0.48-0.71    0.33-0.48
+``rec_valid`` clock-to-output at 1 fF, rise   2.54         1.59         1.07
 ============================================  ===========  ===========  ===========
 
 The earliest ``core_clk`` arrival is at an SRAM clock pin, since the SRAMs
-are clocked ahead of the registers (specification, section 7.5), and the
-latest at a region integral register of the pulse finder. The figures are
-without derate. The port budgets count from the mean arrival at the
-registers, which is 1.937 ns at the slow corner in sign-off's timing, with
-the 5% derates and the ``sg13g2_buf_4`` driver at the port. Of that, the
-driver gives 0.054 ns, which is why it is kept out of the models.
+are clocked ahead of the registers (specification, section 7.5). The
+latest is at a baseline register of channel 1's front end at the slow and
+typical corners and at a read data register of the delay line at the fast
+corner. The figures are without derate. The port budgets count from the
+mean arrival at the registers, which is 1.915 ns at the slow corner in
+sign-off's timing, with the 5% derates and the ``sg13g2_buf_4`` driver at
+the port. Of that, the driver gives 0.054 ns, which is why it is kept out
+of the models.
 
 The models are estimates in these ways:
 
@@ -231,24 +235,24 @@ SDC on the layout with all three corners loaded and writes it back with
 OpenSTA's ``write_sdc``. The result holds plain SDC commands only. Each port
 budget names the clock pin of one register (``-reference_pin``) in place of
 the mean clock arrival, and ``at_mean_arrival`` chooses that register with
-the three corners loaded. The registers for run F14 are listed below.
+the three corners loaded. The registers for run F16 are listed below.
 
-============  ================================================================================  =================================
-Clock         Reference pin                                                                     Offset from mean (ps)
-============  ================================================================================  =================================
-``core_clk``  ``u_sample_path.u_front_end.g_channel[1].u_channel.hold_count[0]$_DFF_PN0_/CLK``  -0.4 slow, +0.6 typ, +0.8 fast
-``apb_pclk``  ``u_apb_bank.control_enable$_DFFE_PN0P_/CLK``                                     -10.5 slow, -9.8 typ, +1.1 fast
-============  ================================================================================  =================================
+============  ===============================================================================  =================================
+Clock         Reference pin                                                                    Offset from mean (ps)
+============  ===============================================================================  =================================
+``core_clk``  ``u_sample_path.u_total_marks.g_transport[7].aligned[13]$_DFF_PN0_/CLK``         +1.0 slow, -1.3 typ, -1.1 fast
+``apb_pclk``  ``u_apb_reset.u_sync.q$_DFF_PN0_/CLK``                                           +28.3 slow, +13.6 typ, +16.4 fast
+============  ===============================================================================  =================================
 
-The ``core_clk`` pin lies within 0.8 ps of the mean register arrival at
-every corner. The ``apb_pclk`` pin lies 10.5 ps before the mean at the slow
-corner, 9.8 ps before it at typical and 1.1 ps after it at fast.
+The ``core_clk`` pin lies within 1.3 ps of the mean register arrival at
+every corner. The ``apb_pclk`` pin lies 28.3 ps after the mean at the slow
+corner, 13.6 ps after it at typical and 16.4 ps after it at fast.
 
 Sign-off chooses a register for each corner alone, so its own constraints
 name other registers near the mean. Read in OpenSTA with the hand-off
-netlist and the slow SPEF, the ``func`` SDC of run F14 gives the worst
-setup and hold slack that sign-off reported for that corner (+0.4206 and
-+0.1292 ns). The SDC names pins inside the block, so it serves timing from
+netlist and the slow SPEF, the ``func`` SDC of run F16 gives the worst
+setup and hold slack that sign-off reported for that corner (+0.2770 and
++0.0511 ns). The SDC names pins inside the block, so it serves timing from
 the netlist and SPEF, alone or flat in the chip with the instance path
 added. A chip that uses the Liberty models does not read it.
 
@@ -348,12 +352,12 @@ release 1.1 abstract             ``lef_pin_channels``, ``lef_supply_access``
 antenna                          the five ``antenna_`` items
 ===============================  ==================================================================
 
-In run F14, the release run of release 1.4, ``make handoff`` took 5 min
-22 s and its check passed 44 of 44 items, and ``make handoff-fault`` took
-78 s and passed. On run F4's database ``make -j3 handoff`` took 1 min 42 s.
-The abstract takes 3.0 s to write and is 130 kB. In run F5 the abstract of
+In run F16, the release run of release 1.5, ``make handoff`` took 4 min
+3 s and its check passed 44 of 44 items, and ``make handoff-fault`` took
+52 s and passed. On run F4's database ``make -j3 handoff`` took 1 min 42 s.
+The abstract takes 1.6 s to write and is 130 kB. In run F5 the abstract of
 release 1.1 written again was equal byte for byte to the released one. Run
-F14 did not compare the two. Written again from run F14's database, it
+F16 did not compare the two. Written again from run F16's database, it
 fails the two access items below and the five antenna items, since it
 carries no figures, and every other ``lef_`` item passes.
 
@@ -413,7 +417,7 @@ insertion delay that the block's Liberty view gives (section 1.4).
 
 The six SRAMs are clocked ahead of the registers around them, so that their
 read data has time to reach its registers. The plan's lead is 0.5 to 0.8 ns
-at the slow corner. Run F14 measured 0.638 to 0.769 ns (the clock report of
+at the slow corner. Run F16 measured 0.580 to 0.765 ns (the clock report of
 the final database). The lead is internal and needs nothing of the chip.
 
 Both resets are asynchronous, active low, and are synchronized inside the
@@ -472,13 +476,13 @@ what was signed off.
 
 The static drop limit of the specification is 3% of the supply per rail,
 and it is the block's share. The chip's own drop down to the TopMetal2
-straps adds to it. Run F14 measured the figures below at sign-off.
+straps adds to it. Run F16 measured the figures below at sign-off.
 
 =========  ===========  ===========
-Rail       Limit        Run F14
+Rail       Limit        Run F16
 =========  ===========  ===========
-VDD        3%           0.037%
-VSS        3%           0.048%
+VDD        3%           0.044%
+VSS        3%           0.042%
 =========  ===========  ===========
 
 Chip TopMetal2 straps wider than 5 um that run side by side for more than
@@ -522,20 +526,20 @@ x = 0, 400, 800, 1200 and 1573.84 um and south edges at y = 0 and
 386.92 um. The layers without a window rule are windowed the same way for
 information.
 
-The figures of run F14, measured on its final GDS (the GDS of release 1.4),
+The figures of run F16, measured on its final GDS (the GDS of release 1.5),
 are listed below in percent. Each window is named by its south-west corner
 in um.
 
 ==========  =======  ==========================  ==========================  ==========================
 Layer       Block    Lowest window               Highest window              Against the limits
 ==========  =======  ==========================  ==========================  ==========================
-Activ       31.99    31.45 at (1573.84, 386.92)  33.57 at (1200, 0)          block below, windows inside
-GatPoly     18.67    18.48 at (400, 386.92)      18.95 at (800, 386.92)      inside
-Metal1      27.13    27.03 at (800, 386.92)      28.91 at (1200, 0)          block below, windows inside
-Metal2      14.61    9.07 at (800, 386.92)       20.77 at (0, 386.92)        block and windows below
-Metal3      17.53    12.46 at (800, 386.92)      24.67 at (0, 386.92)        block and windows below
-Metal4      14.37    9.51 at (800, 386.92)       22.10 at (0, 386.92)        block and windows below
-Metal5      8.45     7.30 at (800, 0)            12.20 at (0, 386.92)        block and windows below
+Activ       31.97    31.32 at (1573.84, 386.92)  33.41 at (1200, 0)          block below, windows inside
+GatPoly     18.69    18.56 at (400, 386.92)      19.01 at (800, 386.92)      inside
+Metal1      27.08    26.89 at (800, 386.92)      28.66 at (1200, 0)          block below, windows inside
+Metal2      14.59    8.91 at (800, 386.92)       20.69 at (0, 386.92)        block and windows below
+Metal3      17.58    12.51 at (800, 386.92)      24.65 at (0, 386.92)        block and windows below
+Metal4      14.27    9.42 at (800, 386.92)       22.16 at (0, 386.92)        block and windows below
+Metal5      8.33     6.96 at (800, 0)            12.20 at (0, 386.92)        block and windows below
 TopMetal1   15.38    15.41 at (1573.84, 386.92)  16.17 at (400, 0)           block below
 TopMetal2   0        0                           0                           block below
 ==========  =======  ==========================  ==========================  ==========================
@@ -549,7 +553,7 @@ the western SRAMs.
 The script fails the target if the GDS cannot be read, if any layer but
 TopMetal2 has no shape, or if TopMetal2 has one. A density outside the
 limits does not fail it, because the block is handed off without fill. On
-run F14's GDS the measurement took 63 s on two threads.
+run F16's GDS the measurement took 43 s on two threads.
 
 8 Trial chip route
 ==================
@@ -573,9 +577,9 @@ supply via closer to a TopMetal1 obstruction than 1.64 um. ``make
 handoff-route-fault`` shows each of these failing. Release 1.1's abstract
 fails because its signal pins lie inside the Metal2 obstruction and its
 supply straps inside the TopMetal1 obstruction, although the detailed
-router reports no violation on it. The abstracts of releases 1.2 and 1.3
-passed (records of runs C1 to C3, F5 and F13), and that of release 1.4
-passes in run F14, in which the two targets took 31 s together.
+router reports no violation on it. The abstracts of releases 1.2 to 1.4
+passed (records of runs C1 to C3, F5, F13 and F14), and that of release
+1.5 passes in run F16, in which the two targets took 24 s together.
 
 The trial checks access and the supply connection only. Its chip has bare
 pins without driver cells or antenna diodes, its layout is not run through
