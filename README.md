@@ -306,6 +306,7 @@ routed netlist at the typical corner.
 | Power ratios, idle / partial | 0.280 / 0.452 | 0.278 / 0.451 | 0.20 / 0.40 |
 | Starting utilization | 52.15% | 52.07% | 52% |
 | Placed cells | 65,876 | 65,523 | |
+| `core_clk` insertion at the port, slow (Liberty) | 1.14 to 2.18 ns | 1.12 to 2.11 ns | |
 
 What stays open (`signoff/pending`):
 
