@@ -196,3 +196,9 @@ handoff-fault`` (52 s) saw every damaged copy fail, ``make handoff-route``
 ended with SIGNOFF PASS, 29 checks passed, its record check 19 of 19
 against the ``runs/signoff.csv`` that F16 wrote (11 min 56 s). Commit
 ``3bdd73b`` is release 1.5.
+
+``signoff run --release`` of commit ``f51f5b5``, which adds the documents
+and records of this release, from a fresh clone on F16's build and with
+its own output folder, ended with SIGNOFF PASS as well, 29 checks passed,
+record 19 of 19 (12 min 13 s). A CI run of the same commit (``.ci/run``
+from a fresh clone with an empty home folder) passed in 9 min 52 s.
